@@ -1,0 +1,577 @@
+..
+   ============================================================================
+   plan.rst : luma_mc specification, floorplan and clocking
+   ============================================================================
+
+==========================================================
+luma_mc: luma motion compensation and reconstruction block
+==========================================================
+
+1. Design
+=========
+
+luma_mc forms the luma prediction of inter macroblocks for a 4K H.264
+decoder and adds the decoded residual. Reference pictures are held in
+system memory at half horizontal resolution: even columns are stored,
+odd columns are dropped, and a 34-bit side record for each 8x4 block
+carries a 2-bit residual code for every dropped pixel and a 2-bit scale.
+The block fetches windows of these pictures into a tile cache, restores
+the dropped pixels, interpolates with the H.264 six-tap and bilinear
+filters, applies weighted prediction and the residual, and sends four
+reconstructed pixels a cycle to the deblocker at a fixed latency.
+
+The block runs on ``clk`` at 1.188 GHz (842 ps). Its register port runs
+on ``cfg_clk`` at 100 MHz, asynchronous to ``clk``. The ports, the
+command format and the register map are given in the interface
+document ("luma_mc interface"); this document gives the function, the
+schedule, the pipeline, the memories and the physical plan.
+
+1.1 Units
+---------
+
+The units are listed in the following table, in the order in which
+data passes through them.
+
+=============  ==============================================================
+module         function
+=============  ==============================================================
+lmc_seq        command queue, window check and half reservation, strip
+               issue, read addresses, residual FIFO accounting
+lmc_fill       fetch requests, tag table, writes into the idle half
+lmc_tcache     8 tile and 4 side-record memories, capture registers
+lmc_align      (reference, half) select, bank swap, stored-pixel shift,
+               record sets and code selection
+lmc_upsamp     two-row history, restoration of the dropped pixels,
+               column clamp
+lmc_interp     horizontal six-tap, five-row delay lines, vertical and
+               centre six-tap, quarter-sample average
+lmc_comb       weight multiply, first-reference buffer, bi-prediction,
+               offsets, residual FIFO and residual add, east register
+lmc_regs       four-phase register port, register file
+lmc_mem_*      one wrapper for each memory kind
+lmc_icg        clock gate wrapper
+lmc_sync       two-flop synchronizer wrapper
+lmc_rst_sync   reset synchronizer wrapper
+=============  ==============================================================
+
+2. Data formats
+===============
+
+2.1 Reference picture
+---------------------
+
+A picture of W x H full-resolution luma samples (W even) is stored as
+W/2 stored columns: stored column i holds full-resolution column 2i.
+The odd column 2i+1 is dropped. W and H are set in the PIC_SIZE
+register.
+
+A side record covers the 8x4 full-resolution block whose top-left
+sample is (8c, 4r). Its 34 bits are:
+
+===========  ===============================================================
+bits         content
+===========  ===============================================================
+[33:32]      scale s (0 to 3)
+[2n+1:2n]    code of the dropped pixel (8c + 2m + 1, 4r + q), n = 4q + m,
+             m = 0..3, q = 0..3
+===========  ===============================================================
+
+The residual of a dropped pixel with code c is r = (2c - 3) * 2^s, so
+the codes 0 to 3 give -3, -1, +1 and +3 times 1, 2, 4 or 8.
+
+2.2 Upsampler
+-------------
+
+A dropped pixel X at (2i+1, y) is restored from three candidate pairs of
+stored pixels:
+
+=============  ===================================
+direction      pair
+=============  ===================================
+horizontal     (2i, y) and (2i+2, y)
+diagonal       (2i, y-1) and (2i+2, y+1)
+antidiagonal   (2i+2, y-1) and (2i, y+1)
+=============  ===================================
+
+The pair (a, b) with the smallest |a - b| is chosen. On equal
+differences the horizontal pair wins over the diagonal, and the
+diagonal over the antidiagonal. The restored value is
+
+    X = clip255(((a + b + 1) >> 1) + r)
+
+with r from the pixel's side record and clip255 limiting to 0..255.
+
+Edge rules, applied in this order:
+
+* In picture rows 0 and H-1 only the horizontal pair is used. Rows
+  above and below the picture are copies of rows 0 and H-1, and this
+  rule makes a restored row built from repeated stored rows equal to
+  the restored edge row.
+* The last column W-1 is a dropped pixel whose right neighbour lies
+  outside the picture. It is restored as X = clip255(L + r), with L the
+  stored pixel (W-2, y).
+
+Stored pixels need no work.
+
+2.3 Reference coordinates and clamping
+--------------------------------------
+
+A partition with its top-left sample at (px, py) in the current
+picture and motion vector (mvx, mvy) in quarter samples refers to the
+integer position (ix, iy) = (px + (mvx >> 2), py + (mvy >> 2)) with the
+fractional phase (xf, yf) = (mvx & 3, mvy & 3). Shifts are arithmetic.
+
+Reference samples outside the picture take the value of the nearest
+edge sample, as H.264 defines. The clamp acts on full-resolution
+coordinates after the upsampler: a column c is read as
+min(max(c, 0), W-1) and a row as min(max(y, 0), H-1). Because the
+column clamp follows the upsampler, column W-1 beyond the right edge
+repeats the restored dropped pixel with its own residual. Because of
+the row rule in 2.2, a clamped row address may be used for the stored
+rows.
+
+2.4 Interpolation
+-----------------
+
+Interpolation follows ITU-T H.264, clause 8.4.2.2.1 (luma sample
+interpolation process), on the restored full-resolution reference.
+With G the integer sample at (x, y):
+
+* b1 = E - 5F + 20G + 20H - 5I + J over the row (columns x-2 .. x+3),
+  b = clip255((b1 + 16) >> 5); h1 and h likewise over the column
+  (rows y-2 .. y+3).
+* j1 = the same six-tap over the intermediates b1 of rows y-2 .. y+3,
+  j = clip255((j1 + 512) >> 10).
+* s = b at row y+1, m = h at column x+1, H = G at (x+1, y),
+  M = G at (x, y+1).
+
+The output sample for each phase (xf, yf) is given in the following
+table; each average is (u + v + 1) >> 1.
+
+=====  ================  ================  ================  ================
+yf     xf = 0            xf = 1            xf = 2            xf = 3
+=====  ================  ================  ================  ================
+0      G                 avg(G, b)         b                 avg(H, b)
+1      avg(G, h)         avg(b, h)         avg(b, j)         avg(b, m)
+2      h                 avg(h, j)         j                 avg(j, m)
+3      avg(M, h)         avg(h, s)         avg(j, s)         avg(m, s)
+=====  ================  ================  ================  ================
+
+2.5 Weighted prediction
+-----------------------
+
+Weighted prediction follows ITU-T H.264, clause 8.4.2.3 (weighted sample
+prediction process). Every partition command carries its weight w
+(-128 to 128), offset o (-128 to 127) and log2 denominator L (0 to 7).
+Default prediction is the case w = 1, o = 0, L = 0, and implicit
+prediction is the case that the command gives the implicit weights,
+o = 0 and L = 5.
+
+* Single prediction, sample p:
+  P = clip255(((p * w + 2^(L-1)) >> L) + o) for L >= 1,
+  P = clip255(p * w + o) for L = 0.
+* Bi-prediction, first-list sample p0 and second-list sample p1:
+  P = clip255(((p0 * w0 + p1 * w1 + 2^L) >> (L + 1)) + ((o0 + o1 + 1) >> 1)).
+  The pair uses the L of its second command; the L of the first
+  command is not used.
+
+The reconstructed sample is clip255(P + e), with e the 9-bit signed
+residual sample.
+
+The first pass of a pair stores p0 * w0 as a 16-bit signed product
+(|p0 * w0| <= 255 * 128 = 32,640). The second pass reads it back.
+
+3. Commands, windows and the tile cache
+=======================================
+
+3.1 Command processing
+----------------------
+
+Commands arrive in decoding order: a macroblock header, then one
+partition command per partition and list. A new-picture command
+invalidates every tile. The command format and the error rules are in
+the interface document.
+
+Each list has its own tile cache (reference slot = list): a picture
+that both lists use is loaded into both. Each cache has two halves,
+p and q. A half holds one window of 128 x 64 full-resolution samples:
+64 rows of 64 stored pixels, and the 16 x 16 side records that cover
+them.
+
+lmc_seq processes commands in two steps:
+
+1. The check step decodes a command, flags errors, computes the window
+   that the partition needs, compares it with the tags of its list's
+   two halves, and reserves the half that it will read. On a miss it
+   starts a fill into a free half of that list. Annotated commands go
+   into the issue queue (8 entries).
+2. The issue step takes annotated commands in order and issues their
+   strips, one stored row a cycle.
+
+3.2 Windows and hits
+--------------------
+
+For a partition of width Wp and height Hp at integer position (ix, iy)
+the check step computes, with clamp() to the picture:
+
+=======  ============================================================
+value    definition
+=======  ============================================================
+xlo      2 * floor(clamp(ix - 2) / 2)
+xhi      2 * floor(clamp(ix + Wp - 6) / 2) + 11
+ylo      clamp(iy - 3)
+yhi      clamp(iy + Hp + 3)
+=======  ============================================================
+
+A half hits when its tag is valid, names the same picture store, and
+x0 <= xlo, xhi <= x0 + 127, y0 <= ylo, yhi <= y0 + 63, where (x0, y0) is
+the half's window origin. On a miss the new origin is x0 = xlo rounded
+down to a multiple of 16 and y0 = ylo rounded down to a multiple of 4.
+Every partition then fits: xhi - xlo <= 24 and yhi - ylo <= 22.
+
+3.3 Half states and reservations
+--------------------------------
+
+Each half has a tag (valid, picture, x0, y0), a state (READY or
+FILLING) and a reservation count: the number of checked partition
+commands that will read it and whose last stored row has not been read.
+The rules are:
+
+* The check step reserves the half (count + 1) when it annotates a
+  command with it. The issue step releases it (count - 1) in the cycle
+  in which the command's last stored row is read.
+* A fill may start only into a half whose count is 0 and which is not
+  FILLING. The check step then sets the tag, sets FILLING and reserves
+  the half for the command that missed. When both halves of the list
+  are free, the one used less recently is filled.
+* A strip may start only from a READY half. Its start conditions are
+  checked when its prologue is read (section 4.2), and the reservation
+  keeps the half from being filled until its command is done.
+* Only one fill runs at a time. A miss that finds no free half, or
+  finds the fill engine busy, stalls the check step; hits behind it
+  wait too, since commands stay in order.
+* A new-picture command clears the valid bit of all four tags in the
+  check step. Commands checked before it keep their reservations and
+  read the data they were checked against; commands after it miss.
+
+3.4 Fill
+--------
+
+A fill of a half issues 80 fetch requests in this order: for r = 0 to
+15, the four pixel lines y0 + 4r .. y0 + 4r + 3, then the record row
+r (records covering rows y0 + 4r .. y0 + 4r + 3). A pixel line returns
+4 beats and a record row 6 beats (section 3 of the interface
+document). Each request takes the lowest free tag of 16. Responses of
+different tags arrive in any order; beats of one tag arrive in order,
+so a per-tag beat count places each beat. The fill is complete, and
+the half READY, when every beat of its 80 requests has been written.
+Records are written through a queue of 8 records into the side-record
+memory, one a cycle; fetch_rsp_ready falls when the queue cannot take
+three more.
+
+Memory addresses within a half:
+
+===================  ==========================================================
+memory               address and data
+===================  ==========================================================
+tile, bank b         line * 4 + k, where line = row - y0 (0..63); word
+                     2k + b of the line (stored pixels 16k + 8b .. 16k + 8b + 7,
+                     pixel n of the word in bits [8n+7:8n])
+side record          rr * 16 + cc, record row rr (0..15), record column
+                     cc = (c - x0/8) (0..15)
+===================  ==========================================================
+
+4. Strips and schedule
+======================
+
+4.1 Strips
+----------
+
+A partition is cut into strips of N = 4 output columns by Hp rows.
+Strip k of a partition covers output columns px + 4k .. px + 4k + 3 and
+reads the reference columns xs - 2 .. xs + 6, where xs = ix + 4k. For a
+fractional vertical phase (yf != 0) the strip reads stored rows
+clamp(iy - 3 + n) for n = 0 .. Hp + 6 (Hp + 7 rows). For yf = 0 it
+reads rows clamp(iy - 1 + n) for n = 0 .. Hp + 1 (Hp + 2 rows).
+Every row read covers the same six stored pixels I0 .. I0 + 5, where
+I0 = floor(clamp(xs - 2) / 2).
+
+A single-list partition issues its strips in order. A bi-predicted
+pair (a first-of-pair and a second-of-pair command of the other list)
+alternates: first-list strip 0, second-list strip 0, first-list strip
+1, and so on.
+
+4.2 Prologue and strip length
+-----------------------------
+
+The first two stored rows of a strip (n = 0, 1) only feed the
+upsampler's history. They are the strip's prologue. When the previous
+strip reads the other list's memories, the prologue is read on the
+prologue path during the last two cycles of the previous strip, and
+the strip itself takes Hp + 5 cycles (fractional) or Hp cycles
+(yf = 0). Otherwise the strip reads its own prologue first and takes
+two cycles more.
+
+The start conditions of a strip are checked in the cycle in which its
+prologue would be read, two cycles before the previous strip ends:
+
+* its half is READY;
+* for a strip that emits pixels (single or second-of-pair), Hp
+  residual beats of its macroblock are in the residual FIFO and not
+  yet claimed.
+
+If they hold, the prologue is read and the strip follows the previous
+one without a gap. If not, the strip waits and reads its own prologue
+when they hold. A second-list strip needs no further condition: its
+first-list strip was issued before it, and the fixed pipeline writes
+every first-reference row at least Hp + 1 cycles before the second
+pass reads it. An assertion in lmc_comb checks that order.
+
+4.3 Throughput
+--------------
+
+A bi-predicted 16x16 macroblock with fractional vectors on both lists
+takes 8 strips of 21 cycles, 168 cycles, and the next macroblock's
+first strip follows without a gap. The workload run of the testbench
+measures this as ``FIGURE mb_cycles``: (cycle of the last output beat
+of macroblock k+M minus that of macroblock k) / M, over M = 8 or more
+macroblocks with tiles resident and filled ahead in the idle halves and
+the residual supplied one beat a cycle. The goal is at most 170.
+
+5. Pipeline
+===========
+
+5.1 Latency
+-----------
+
+Rows enter at one a cycle, and every row passes through the same
+stages. An output row y is complete when the last stored row it needs
+has been read: row y + 1 of the reference (n = y + 2) for yf = 0,
+row y + 4 (n = y + 7) for yf != 0. The east register holds the row's
+beat exactly D = 14 cycles after the clock edge at which the memory
+reads that last row. D is the same for every block shape and phase.
+There is no back-pressure on the east port.
+
+5.2 Stages
+----------
+
+Edge R is the clock edge at which the tile memory samples its address.
+Every memory input comes straight from a register, so lmc_seq decides
+a read at R-2 and the per-memory address registers are loaded at R-1.
+
+=======  ===================================================================
+edge     stage
+=======  ===================================================================
+R        tile and side-record memories read
+R+1      capture registers beside each memory's pins
+R+2      (reference, half) select for the main and prologue paths; record
+         set load
+R+3      bank swap, six stored pixels shifted out, codes and scales
+         selected
+R+4      upsampler: gradients, direction choice
+R+5      upsampler: mean, residual, clip; two-row history shift
+R+6      column clamp, horizontal six-tap intermediates b1
+R+7      five-row delay lines, vertical partial sums
+R+8      vertical and centre six-tap sums
+R+9      rounding, clipping, quarter-sample average
+R+10     multiply by weight
+R+11     first pass: product written to the buffer; second pass:
+         buffered product read, sum with the second product
+R+12     rounding shift, offsets, prediction clip
+R+13     residual add, clip
+R+14     east output register (pix_valid, pix_data, pix_pos)
+=======  ===================================================================
+
+5.3 Row interface between the read side and the datapath
+--------------------------------------------------------
+
+lmc_seq and lmc_tcache deliver, for each of the two paths (main and
+prologue), one row bundle a cycle, aligned with the capture registers
+(edge R+1):
+
+=================  ==========================================================
+field              meaning
+=================  ==========================================================
+valid              a stored row was read
+ref, half          the capture registers that hold it
+sid[2:0]           strip table entry of the row's strip
+rset[1:0]          record set of the row's group of four rows
+rir[1:0]           row within its side record (clamped row & 3)
+edge               the clamped row is picture row 0 or H-1
+restore            main path: this row completes restored row n - 1
+hist_pro           the restored row taken with this row uses the
+                   prologue path's two rows as its history
+emit               the restored row completes output row out of its strip
+out[3:0]           output row within the partition (0 .. Hp-1)
+=================  ==========================================================
+
+Record loads arrive on their own bundle with each side-record read:
+valid, ref, half, set[1:0] and slot (A or B). Record set s of list r
+holds the records A (the record containing stored column I0) and B
+(the next record) of one group of rows. lmc_seq reads the records of a
+group before its first row: a record read in cycle T serves rows read
+in cycle T or later, and a set is loaded again only after the last row
+that uses it has been read.
+
+lmc_seq writes the strip table entry (8 entries, indexed by sid)
+before the strip's first row is read. An entry holds:
+
+================  =============================================================
+field             meaning
+================  =============================================================
+swap              word w0 = (I0 - x0/2) >> 3 is odd: bank 1 holds it
+shift[2:0]        (I0 - x0/2) & 7, first stored pixel within word w0
+ipar[1:0]         I0 & 3, place of stored pixel I0 within its record
+col_base[4:0]     (xs - 2) - 2 * I0, limited to -9 .. 1 (signed)
+col_lim[3:0]      (W - 1) - 2 * I0, limited to 0 .. 15
+xf, yf            fractional phase
+mode[1:0]         0 single, 1 first of pair, 2 second of pair
+weight[8:0]       w (signed)
+offset[7:0]       o (signed)
+offset0[7:0]      o0, the first command's offset (second of pair)
+logwd[2:0]        L
+bufsel            first-reference buffer of the macroblock
+quad[1:0]         strip's 4-column group in the macroblock
+row_base[3:0]     partition's first row in the macroblock
+mb_x[7:0]         macroblock column
+mb_y[1:0]         macroblock row, low bits
+resid_base[5:0]   residual FIFO entry of output row 0
+================  =============================================================
+
+The datapath builds the segment S[0..10] of restored samples for
+full-resolution columns 2*I0 .. 2*I0 + 10: S[2k] = P[k] (stored pixel
+I0 + k) and S[2k+1] the restored pixel between P[k] and P[k+1]. The
+dropped pixel k belongs to record A when ipar + k < 4, else to record
+B, at code position m = (ipar + k) & 3, q = rir. Output column j
+(0..8, reference column xs - 2 + j) takes S[min(max(col_base + j, 0),
+col_lim)]. When col_lim is odd and below 11, S[col_lim] is the pixel at
+column W-1 and follows the edge rule of 2.2.
+
+6. Memories
+===========
+
+All memories are macros of the asap7 platform, behind one wrapper for
+each kind. Their views are typical only; sign-off derates them by 10%,
+and their 50 ps setup and hold apply at every corner. The kit's models
+are replaced by the project's own (tb/models), since the register-file
+models have the wrong ports and the RAM models OR each write into the
+old word.
+
+===================  ================  =====  ==============================
+use                  macro             count  arrangement
+===================  ================  =====  ==============================
+tile cache           fakeram_256x64    8      list r, bank b, half h
+side records         fakeram7_256x34   4      list r, half h
+first-ref buffer     fakeregfile_64x64 2      one per macroblock, alternating
+residual FIFO        fakeregfile_32x46 2      entries 0..31 and 32..63
+===================  ================  =====  ==============================
+
+The first-reference buffer word is one strip row, four 16-bit products
+(pixel j in bits [16j+15:16j]), at address quad * 16 + (row_base +
+out). The residual FIFO word holds one 36-bit residual beat in bits
+[35:0]; bits [45:36] are written as zero.
+
+7. Clocks, resets, scan and clock gating
+========================================
+
+7.1 Clocks
+----------
+
+==========  ==========  ===========================================
+clock       period      use
+==========  ==========  ===========================================
+clk         842 ps      everything but the register port handshake
+cfg_clk     10 ns       register port handshake registers only
+==========  ==========  ===========================================
+
+In shift mode (scan_en = 1) both clocks run at 10 ns. The memories'
+clock pins are taken off the register tree and hung on an early branch,
+designed at the fast corner to arrive at least 45 ps before the mean
+register clock there (about 80 to 90 ps at the slow corner), so that
+their 50 ps hold is met from registers that drive them directly.
+
+7.2 Resets
+----------
+
+rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Each is
+asserted asynchronously and released through a two-flop synchronizer
+of its own domain (lmc_rst_sync). Core flip-flops use a synchronous
+reset from the synchronizer output; in shift mode the synchronizer is
+bypassed so that the chains shift. Each ready, each outgoing valid and
+cfg_ack pass one AND gate with their domain's raw reset, so no
+transfer completes at a clock edge while the reset is asserted.
+
+A reset of one domain alone leaves the other running. The outcomes
+at the register port are stated in the interface document. The
+command, fetch and residual partners are in the clk domain and must be
+reset with rst_n. After rst_n the block holds no command, no tile, no
+outstanding request and no residual beat; all tags are free.
+
+7.3 Scan
+--------
+
+Every flip-flop but the reset synchronizers becomes a scan flip-flop
+(SDFHx1, output QN only, so chains invert). There are 9 chains:
+scan_in[7:0] to scan_out[7:0] on clk, stitched by placement, and
+scan_in[8] to scan_out[8] on cfg_clk. The scan ports exist in the RTL
+(outputs tied low) and are connected by the flow.
+
+7.4 Clock gating
+----------------
+
+lmc_icg wraps the kit's integrated clock gate, with its test enable on
+scan_en. Every gate is enabled by its functional enable or by its
+domain's synchronized reset, so the synchronous reset reaches every
+gated register. Pipeline valid bits and strip table indices are on
+ungated clocks. Gates sit on each datapath stage group (enabled by the
+row valid of that stage), on the capture registers of each memory, on
+the delay lines, on the fill path and on the register file.
+
+8. Floorplan
+============
+
+The die is 2:1 with the long axis west to east. Data flows west to
+east: port registers on the west edge, the memory field, the datapath
+and the east output registers.
+
+::
+
+   north: cfg_* pins, register block below them
+   +------+----------------------------------------------+----------------------+------+
+   |      | T00p |A| T01p  T00q |B| T01q  S0p |C| S0q      |  align upsamp interp |      |
+   | west |          list 0 row                          |  comb                | east |
+   | port |  channel: seq, fill write path, read addr.   |  first-ref buffers,  | pix  |
+   | regs |          list 1 row (mirrored in y)          |  residual FIFO       | regs |
+   +------+----------------------------------------------+----------------------+------+
+   south: clk, cfg_clk, resets, scan; resid_* at the south end of the west edge
+
+Trbh is the tile memory of list r, bank b, half h; Srh the side-record
+memory. The two banks of a half face each other across a slot (A, B,
+C) that holds their capture registers; the left memory of each pair is
+mirrored (MY). The die is sized from the routed cell area, estimated
+as the synthesized area times the growth measured at the trial
+placement, for a utilization of 52% (cells with taps, without fill and
+decap, plus macros, over the core) on the routed database.
+
+9. Budgets
+==========
+
+Timing is signed off at SS 0.63 V 100 C for setup and hold and at FF
+for hold, with 5% derates on cells and nets, 10% on the memories,
+25 ps setup and 8 ps hold uncertainty. Port budgets count from the
+mean clock arrival at the registers:
+
+==================  ===========  ============
+ports               input        output
+==================  ===========  ============
+fetch_rsp_*         337 ps       337 ps
+cmd_*, resid_*      295 ps       295 ps
+fetch_req_*         379 ps       379 ps
+pix_*               --           337 ps
+cfg_*               5 ns         5 ns
+scan_* (shift)      5 ns         5 ns
+==================  ===========  ============
+
+Revision B raises fetch_rsp_* to 438 ps and pix_* to 421 ps and moves
+the residual pins to the north end of the west edge. Since every port
+is a register at the pin, no logic changes.
