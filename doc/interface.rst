@@ -119,8 +119,20 @@ code   error
        whose width, height, xoff or yoff differ
 6      weight outside -128 to 128
 7      the partition would take the macroblock past 64 residual beats
-8      partition command before the first macroblock header
+8      partition command with no open macroblock: before the first header,
+       or after a new-picture command and before the next header
 =====  ======================================================================
+
+Each erroneous command gives one event. A command with several errors
+reports the lowest code. The pair rules are:
+
+* A first of pair followed by anything but a second of pair reports
+  error 5, before the outcome of the command that followed it.
+* A first of pair with an error of its own reports that error; its
+  second then has no first and reports error 5.
+* A pair dropped for an error of its second reports the second's code
+  once; the first is dropped without an event.
+* A first of pair takes no residual beats, so it never reports error 7.
 
 2.3 Residual accounting
 -----------------------
@@ -241,18 +253,19 @@ addr     name        type  reset           fields
 0x00     ID          RO    0x4C4D0100      block identifier
 0x01     PIC_SIZE    RW    0x08700F00      [12:0] width W (even), [28:16]
                                            height H; reset 3840 x 2160
-0x02     STATUS      mix   0               [0] err (write 1 to clear),
-                                           [7:4] code of the first error since
-                                           the clear, [8] idle (RO), [9] fill
-                                           busy (RO)
-0x03     ERR_COUNT   RC    0               erroneous commands; a write clears
-0x04     BEAT_COUNT  RC    0               output beats; a write clears
-0x05     FILL_COUNT  RC    0               completed fills; a write clears
+0x02     STATUS      mix   0               [0] err (write 1 to clear, which
+                                           also clears the code), [7:4] code of
+                                           the first error since the clear,
+                                           [8] idle (RO), [9] fill busy (RO)
+0x03     ERR_COUNT   RC    0               error events; any write clears
+0x04     BEAT_COUNT  RC    0               output beats; any write clears
+0x05     FILL_COUNT  RC    0               completed fills; any write clears
 0x06     SCRATCH     RW    0               free for the master
 =======  ==========  ====  ==============  =====================================
 
-STATUS.idle is 1 when no command, strip, fill or residual discard is
-pending. PIC_SIZE must be written only while STATUS.idle is 1; a
+The counters are 32 bits wide and wrap. Bit 0 of PIC_SIZE is not
+stored and reads 0. STATUS.idle is 1 when no command, strip, fill or
+residual discard is pending and the last row has left the pipeline. PIC_SIZE must be written only while STATUS.idle is 1; a
 command in flight when it changes may use either value.
 
 6.3 Requests that meet

@@ -265,7 +265,7 @@ document). Each request takes the lowest free tag of 16. Responses of
 different tags arrive in any order; beats of one tag arrive in order,
 so a per-tag beat count places each beat. The fill is complete, and
 the half READY, when every beat of its 80 requests has been written.
-Records are written through a queue of 8 records into the side-record
+Records are written through a queue of 16 records into the side-record
 memory, one a cycle; fetch_rsp_ready falls when the queue cannot take
 three more.
 

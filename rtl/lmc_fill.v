@@ -223,27 +223,29 @@ module lmc_fill (
     // Record queue
     // ------------------------------------------------------------------------
     // Beat k of a record row carries records 3k .. 3k+2; beat 5 carries record 15 alone.
+    // Sixteen entries hold most of a record row (18 records in 6 beats), so the
+    // row drains one record a cycle while the next four pixel lines arrive.
 
-    reg  [7:0]  queue_addr [0:7];
-    reg  [33:0] queue_data [0:7];
-    reg  [2:0]  queue_write;
-    reg  [2:0]  queue_read;
-    reg  [3:0]  queue_count;
+    reg  [7:0]  queue_addr [0:15];
+    reg  [33:0] queue_data [0:15];
+    reg  [3:0]  queue_write;
+    reg  [3:0]  queue_read;
+    reg  [4:0]  queue_count;
 
     wire [1:0]  push_count  = record_accept ? ((beat_number == 3'd5) ? 2'd1 : 2'd3) : 2'd0;
-    wire        pop         = (queue_count != 4'd0);
-    wire [3:0]  queue_count_next = queue_count + {2'd0, push_count} - {3'd0, pop};
+    wire        pop         = (queue_count != 5'd0);
+    wire [4:0]  queue_count_next = queue_count + {3'd0, push_count} - {4'd0, pop};
     wire [3:0]  column_base = {beat_number, 1'b0} + {1'b0, beat_number};
 
     genvar entry;
 
     generate
-        for (entry = 0; entry < 8; entry = entry + 1) begin : gen_queue
-            wire [2:0] position = entry;
-            wire [2:0] slot     = position - queue_write;
+        for (entry = 0; entry < 16; entry = entry + 1) begin : gen_queue
+            wire [3:0] position = entry;
+            wire [3:0] slot     = position - queue_write;
 
             always @(posedge clk) begin
-                if (slot < {1'b0, push_count}) begin
+                if (slot < {2'b00, push_count}) begin
                     queue_addr[entry] <= {beat_index[3:0], column_base + {2'b00, slot[1:0]}};
                     queue_data[entry] <= rsp_data[34*slot[1:0] +: 34];
                 end
@@ -253,16 +255,16 @@ module lmc_fill (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            queue_write <= 3'd0;
-            queue_read  <= 3'd0;
-            queue_count <= 4'd0;
+            queue_write <= 4'd0;
+            queue_read  <= 4'd0;
+            queue_count <= 5'd0;
             rsp_ready   <= 1'b0;
             s_wr_valid  <= 1'b0;
         end else begin
-            queue_write <= queue_write + {1'b0, push_count};
-            queue_read  <= queue_read + {2'd0, pop};
+            queue_write <= queue_write + {2'b00, push_count};
+            queue_read  <= queue_read + {3'd0, pop};
             queue_count <= queue_count_next;
-            rsp_ready   <= (queue_count_next <= 4'd5);
+            rsp_ready   <= (queue_count_next <= 5'd13);
             s_wr_valid  <= pop;
         end
     end
@@ -274,7 +276,7 @@ module lmc_fill (
 
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (queue_count_next <= 4'd8) else $error("lmc_fill: record queue overflow");
+            assert (queue_count_next <= 5'd16) else $error("lmc_fill: record queue overflow");
             assert (!(fill_start && fill_busy)) else $error("lmc_fill: fill_start while a fill runs");
         end
     end

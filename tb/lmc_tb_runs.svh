@@ -1,0 +1,757 @@
+// ============================================================================
+// lmc_tb_runs.svh : run sequences selected by +test
+// ============================================================================
+
+    // Commands the bench adds to a case
+    localparam logic [63:0] CMD_RESERVED    = 64'hC000_0000_0000_0000;
+    localparam logic [63:0] CMD_NEW_PICTURE = 64'h8000_0000_0000_0000;
+    localparam logic [63:0] CMD_PARTITION   = {2'b01, 2'd0, 1'b0, 4'd0, 2'd0, 2'd0, 2'd0, 2'd0,
+                                               14'd0, 12'd0, 9'd1, 8'd0, 3'd0, 1'b0};
+
+    // Counts since the last rst_n, for BEAT_COUNT and FILL_COUNT
+    int  beats_at_reset;
+    int  fills_at_reset;
+    int  restart_beat;
+    int  restart_mb;
+    bit  pic_size_pending;
+    int  outcome_unused;
+
+    // ========================================================================
+    // Common steps
+    // ========================================================================
+
+    task automatic wait_clk(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // Reset edges fall between clock edges, at a fraction of the period.
+    task automatic clk_offset(input real fraction);
+        @(posedge clk);
+        #(period_ns * fraction);
+    endtask
+
+    task automatic power_on();
+        rst_n     = 1'b0;
+        cfg_rst_n = 1'b0;
+        repeat (3) @(posedge cfg_clk);
+        #2.7;
+        cfg_rst_n = 1'b1;
+        wait_clk(16);
+        clk_offset(0.37);
+        rst_n = 1'b1;
+        beats_at_reset = beats_seen;
+        fills_at_reset = fills_done;
+        wait_clk(4);
+        repeat (3) @(posedge cfg_clk);
+    endtask
+
+    task automatic write_picture_size();
+        cfg_write(REG_PIC_SIZE, pic_size_word(pic_width, pic_height));
+        cfg_expect(REG_PIC_SIZE, pic_size_word(pic_width, pic_height), 32'h1FFF_1FFF, "PIC_SIZE after write");
+    endtask
+
+    task automatic start_traffic();
+        last_progress  = cycle;
+        traffic_active = 1'b1;
+        cmd_end        = n_cmds;
+        resid_end      = n_resids;
+        if (switch_index >= 0) begin
+            cmd_end = switch_index;
+            fork
+                switch_content();
+            join_none
+        end
+    endtask
+
+    // The command that switches the store map goes out once every beat before
+    // it has left and no fetch request is outstanding; then the content changes.
+    task automatic switch_content();
+        while (cmd_next < switch_index || exp_next < switch_beat || busy_tags() != 0 || fill_index != 0 ||
+               fill_issued) begin
+            @(posedge clk);
+        end
+        set_store_map(params[9]);
+        $display("store map switched before command %0d, after beat %0d", switch_index, exp_next);
+        cmd_end = n_cmds;
+    endtask
+
+    function automatic bit traffic_done();
+        return exp_next >= n_expected && cmd_next >= n_cmds && inject_next >= inject_count &&
+               resid_next >= n_resids;
+    endfunction
+
+    task automatic wait_idle();
+        logic [31:0] status;
+        int          reads;
+        while (!traffic_done()) begin
+            @(posedge clk);
+        end
+        reads = 0;
+        forever begin
+            cfg_read(REG_STATUS, status);
+            if (status[STATUS_IDLE]) begin
+                break;
+            end
+            reads = reads + 1;
+            if (reads > 200) begin
+                fail($sformatf("STATUS.idle stays 0 after the last beat (STATUS %h)", status));
+            end
+        end
+        if (status[STATUS_FILL_BUSY]) begin
+            fail($sformatf("STATUS.fill_busy is 1 while idle (STATUS %h)", status));
+        end
+        if (busy_tags() != 0 || fill_index != 0 || fill_issued) begin
+            fail($sformatf("idle with %0d tags outstanding, fill request %0d, fill issued %b",
+                           busy_tags(), fill_index, fill_issued));
+        end
+
+        // any further beat fails in the east checker
+        wait_clk(200);
+        traffic_active = 1'b0;
+    endtask
+
+    // error events of commands from index first on
+    function automatic int errors_from(input int first);
+        int count;
+        count = 0;
+        for (int i = 0; i < n_errors; i++) begin
+            if (int'(error_events[i][31:4]) >= first) begin
+                count = count + 1;
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic check_counters(input int errors);
+        cfg_expect(REG_BEAT_COUNT, 32'(beats_seen - beats_at_reset), 32'hFFFF_FFFF, "BEAT_COUNT");
+        cfg_expect(REG_FILL_COUNT, 32'(fills_done - fills_at_reset), 32'hFFFF_FFFF, "FILL_COUNT");
+        cfg_expect(REG_ERR_COUNT, 32'(errors), 32'hFFFF_FFFF, "ERR_COUNT");
+        $display("counters: %0d beats, %0d fills (%0d beside output), %0d errors, %0d requests, %0d response beats, at most %0d tags outstanding",
+                 beats_seen - beats_at_reset, fills_done - fills_at_reset, fills_beside_output, errors, fetch_requests,
+                 fetch_beats, fetch_max_outstanding);
+    endtask
+
+    // for runs without a reset after power-on
+    task automatic check_case_totals();
+        logic [31:0] want;
+        check_counters(n_errors);
+        // Which half a miss replaces depends on the reservations at that cycle, so
+        // the model's count of fills is an estimate; FILL_COUNT is held to the
+        // fills seen at the fetch port instead.
+        if (predicted_fills >= 0) begin
+            $display("fills: %0d, stall-free estimate of the model %0d", fills_done, predicted_fills);
+        end
+        want = {22'd0, 1'b0, 1'b1, 4'(first_error_code()), 3'd0, 1'(n_errors > 0)};
+        cfg_expect(REG_STATUS, want, 32'h0000_03F1, "STATUS after the case");
+    endtask
+
+    task automatic run_plain();
+        power_on();
+        write_picture_size();
+        start_traffic();
+        wait_idle();
+        check_case_totals();
+    endtask
+
+    // ========================================================================
+    // Core reset with the partners, restart from a macroblock boundary
+    // ========================================================================
+
+    // rst_n falls, the partners are reset at the next clk edge and rewound to
+    // the first macroblock whose beats are not all out.
+    task automatic core_reset(input real low_ns);
+        int mb;
+        rst_n = 1'b0;
+        @(posedge clk);
+        #0.1;
+        mb = mb_of_beat(exp_next);
+        $display("rst_n low at %0.3f ns for %0.1f ns: beat %0d, restart at macroblock %0d", $realtime, low_ns,
+                 exp_next, mb);
+        cmd_next    = mb_first_cmd(mb);
+        resid_next  = mb_first_resid(mb);
+        exp_next    = mb_first_beat(mb);
+        restart_beat = exp_next;
+        restart_mb   = mb;
+        if (switch_index >= 0) begin
+            fail("a core reset in a case with a store map switch");
+        end
+        inject_next = 0;
+        while (inject_next < inject_count && inject_at[inject_next] < cmd_next) begin
+            inject_next = inject_next + 1;
+        end
+        resid_hold_until = 0;
+
+        // a picture size other than the reset value is written again first
+        pic_size_present();
+        #(low_ns - 0.1 - period_ns);
+        if (rst_n) begin
+            fail("rst_n released by another thread");
+        end
+        rst_n = 1'b1;
+        beats_at_reset = beats_seen;
+        fills_at_reset = fills_done;
+        last_progress  = cycle;
+    endtask
+
+    // With a picture size other than the reset value, a new-picture command,
+    // which uses no size, is the access in the first cycle after rst_n; the
+    // case's commands follow once PIC_SIZE is written again.
+    task automatic pic_size_present();
+        pic_size_pending = (pic_size_word(pic_width, pic_height) != PIC_SIZE_RESET);
+        if (pic_size_pending) begin
+            inject_at[0]   = cmd_next;
+            inject_data[0] = CMD_NEW_PICTURE;
+            inject_count   = 1;
+            inject_next    = 0;
+            cmd_end        = cmd_next;
+        end
+        else begin
+            cmd_end = n_cmds;
+        end
+    endtask
+
+    // traffic makes progress between two resets
+    task automatic wait_beats_after_restart(input int count);
+        while (exp_next < restart_beat + count && !traffic_done()) begin
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic resume_after_reset();
+        if (pic_size_pending) begin
+            write_picture_size();
+            pic_size_pending = 1'b0;
+            cmd_end          = n_cmds;
+        end
+    endtask
+
+    // ========================================================================
+    // workload
+    // ========================================================================
+
+    task automatic run_workload();
+        int     first_beat;
+        int     last_beat;
+        int     window_end;
+        longint span;
+        longint want;
+        longint got;
+
+        load_schedule();
+        if (window_first < 0 || window_last <= window_first || window_last >= n_mbs) begin
+            fail($sformatf("figure window %0d .. %0d outside the %0d macroblocks", window_first, window_last, n_mbs));
+        end
+        run_plain();
+
+        // a fill ahead completes while the strips of earlier commands run
+        if (fills_beside_output == 0) begin
+            fail("no fill completed while beats were leaving");
+        end
+
+        // figure first, so that a schedule mismatch still shows it
+        first_beat = mb_first_beat(window_first);
+        window_end = mb_first_beat(window_last + 1);
+        last_beat  = mb_first_beat(window_first + 1) - 1;
+        span       = beat_cycle[window_end - 1] - beat_cycle[last_beat];
+        if (span % (window_last - window_first) == 0) begin
+            $display("FIGURE mb_cycles %0d", span / (window_last - window_first));
+        end
+        else begin
+            $display("FIGURE mb_cycles %0.2f", real'(span) / real'(window_last - window_first));
+        end
+
+        // output cycles against the schedule, relative to the first beat of the window
+        for (int i = first_beat; i < window_end; i++) begin
+            want = longint'(signed'(sched[i]));
+            got  = beat_cycle[i] - beat_cycle[first_beat];
+            if (got != want) begin
+                fail($sformatf("beat %0d leaves at cycle %0d of the window, the schedule says %0d", i, got, want));
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // fills
+    // ========================================================================
+
+    task automatic run_fills();
+        fetch_out_of_order     = 1'b1;
+        fetch_gap_pct          = 25;
+        fetch_backpressure_pct = 30;
+        fetch_latency          = 20;
+        fetch_latency_spread   = 80;
+        fetch_late_fill        = 1;
+        fetch_late_latency     = 300;
+        run_plain();
+        if (fills_done < 2) begin
+            fail($sformatf("case fills gives %0d fills, the late fill needs at least 2", fills_done));
+        end
+    endtask
+
+    // ========================================================================
+    // resid
+    // ========================================================================
+
+    task automatic run_resid();
+        resid_gap_pct  = 20;
+        resid_hold_pct = 3;
+        resid_hold_min = 40;
+        resid_hold_max = 400;
+        cmd_gap_pct    = 10;
+        power_on();
+        write_picture_size();
+
+        // the first macroblocks' commands wait for their residual
+        cmd_end        = n_cmds;
+        last_progress  = cycle;
+        traffic_active = 1'b1;
+        wait_clk(600);
+        if (exp_next != 0) begin
+            fail("beats left before any residual beat was sent");
+        end
+        resid_end = n_resids;
+        wait_idle();
+        check_case_totals();
+    endtask
+
+    // ========================================================================
+    // reset_core
+    // ========================================================================
+
+    // One register access raced against an rst_n pulse that falls cut_ns
+    // after cfg_req rises.
+    task automatic cut_by_core_reset(input logic we, input logic [7:0] addr, input logic [31:0] wdata,
+                                     input real cut_ns, input real low_ns, output logic [31:0] rdata);
+        int outcome;
+        fork
+            cfg_access(we, addr, wdata, rdata, outcome);
+            begin
+                @(posedge cfg_req);
+                #(cut_ns);
+                core_reset(low_ns);
+            end
+        join
+        if (outcome != CFG_DONE) begin
+            fail("register access cut by cfg_rst_n in the core reset run");
+        end
+        resume_after_reset();
+    endtask
+
+    task automatic run_reset_core();
+        logic [31:0] data;
+        real         cuts [0:3];
+
+        cuts[0] = 1.0;
+        cuts[1] = 6.3;
+        cuts[2] = 9.1;
+        cuts[3] = 17.6;
+        cmd_gap_pct   = 10;
+        resid_gap_pct = 10;
+        fetch_gap_pct = 10;
+        power_on();
+        write_picture_size();
+        start_traffic();
+
+        // rst_n alone in mid-traffic
+        while (exp_next < mb_first_beat(1) + 20 && !traffic_done()) begin
+            @(posedge clk);
+        end
+        clk_offset(0.41);
+        core_reset(7.0 * period_ns);
+        resume_after_reset();
+
+        // reads of ID cut in each window return ID
+        for (int i = 0; i < 4; i++) begin
+            wait_beats_after_restart(24);
+            cut_by_core_reset(1'b0, REG_ID, 32'd0, cuts[i], 9.0 * period_ns, data);
+            if (data !== ID_VALUE) begin
+                fail($sformatf("read of ID cut by rst_n %0.1f ns after cfg_req returns %h", cuts[i], data));
+            end
+        end
+
+        // reads of SCRATCH cut in each window return the old value or the reset value
+        for (int i = 0; i < 4; i++) begin
+            wait_beats_after_restart(24);
+            cfg_write(REG_SCRATCH, 32'h3C3C_0000 + 32'(i));
+            cut_by_core_reset(1'b0, REG_SCRATCH, 32'd0, cuts[i], 9.0 * period_ns, data);
+            if (data !== 32'h3C3C_0000 + 32'(i) && data !== 32'd0) begin
+                fail($sformatf("read of SCRATCH cut by rst_n %0.1f ns after cfg_req returns %h", cuts[i], data));
+            end
+            $display("SCRATCH read cut at %0.1f ns returns %h", cuts[i], data);
+        end
+
+        // writes of SCRATCH cut in each window leave the new value or the reset value
+        for (int i = 0; i < 4; i++) begin
+            wait_beats_after_restart(24);
+            cut_by_core_reset(1'b1, REG_SCRATCH, 32'h5A00_0000 + 32'(i), cuts[i], 9.0 * period_ns, data);
+            cfg_read(REG_SCRATCH, data);
+            if (data !== 32'h5A00_0000 + 32'(i) && data !== 32'd0) begin
+                fail($sformatf("write of SCRATCH cut by rst_n %0.1f ns after cfg_req leaves %h", cuts[i], data));
+            end
+            $display("SCRATCH write cut at %0.1f ns leaves %h", cuts[i], data);
+        end
+
+        // requests raised while rst_n is low are served after it
+        wait_beats_after_restart(24);
+        fork
+            cfg_access(1'b0, REG_PIC_SIZE, 32'd0, data, outcome_unused);
+            begin
+                clk_offset(0.23);
+                core_reset(60.0);
+            end
+        join
+        if (data !== PIC_SIZE_RESET) begin
+            fail($sformatf("read of PIC_SIZE held across rst_n returns %h, expected the reset value", data));
+        end
+        resume_after_reset();
+        wait_beats_after_restart(24);
+        fork
+            cfg_access(1'b1, REG_SCRATCH, 32'h0F0F_5A5A, data, outcome_unused);
+            begin
+                clk_offset(0.62);
+                core_reset(60.0);
+            end
+        join
+        resume_after_reset();
+        cfg_expect(REG_SCRATCH, 32'h0F0F_5A5A, 32'hFFFF_FFFF, "write held across rst_n");
+
+        wait_idle();
+        check_counters(errors_from(mb_first_cmd(restart_mb)));
+    endtask
+
+    // ========================================================================
+    // reset_cfg
+    // ========================================================================
+
+    // cfg_rst_n pulse; window 0 before the request is registered, 1 after it
+    // is registered, 2 after cfg_ack is seen, 3 after cfg_req falls
+    task automatic cfg_reset_in_window(input int window, input bit short_pulse);
+        case (window)
+            0: begin
+                @(posedge cfg_req);
+                #1.0;
+            end
+            1: begin
+                @(posedge cfg_req);
+                @(posedge cfg_clk);
+                #(1.5 + 0.9 * $urandom_range(3));
+            end
+            2: begin
+                @(posedge cfg_clk iff cfg_ack);
+                #1.0;
+            end
+            default: begin
+                @(negedge cfg_req);
+                #0.7;
+            end
+        endcase
+        cfg_rst_n = 1'b0;
+        if (short_pulse) begin
+            #1.3;
+        end
+        else begin
+            #(20.0 + 0.37 * $urandom_range(20));
+        end
+        cfg_rst_n = 1'b1;
+    endtask
+
+    task automatic run_reset_cfg();
+        logic [31:0] data;
+        logic [31:0] scratch_now;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        int          outcome;
+
+        cmd_gap_pct   = 5;
+        resid_gap_pct = 5;
+        power_on();
+        write_picture_size();
+        start_traffic();
+        wait_clk(300);
+
+        for (int pass = 0; pass < 8; pass++) begin
+            int window;
+            bit short_pulse;
+            window      = pass % 4;
+            short_pulse = (pass >= 4);
+
+            // write cut, then read back as the first access after the reset
+            old_value = 32'h1234_0000 + 32'(window);
+            new_value = 32'h8765_0000 + 32'(window);
+            cfg_write(REG_SCRATCH, old_value);
+            cfg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a cut write");
+            fork
+                cfg_access(1'b1, REG_SCRATCH, new_value, data, outcome);
+                cfg_reset_in_window(window, short_pulse);
+            join
+            if (outcome == CFG_DONE) begin
+                fail($sformatf("write in window %0d completed before cfg_rst_n", window));
+            end
+            cfg_read(REG_SCRATCH, scratch_now);
+            case (window)
+                0: begin
+                    if (scratch_now !== old_value) begin
+                        fail($sformatf("write cut before its request was registered leaves SCRATCH %h", scratch_now));
+                    end
+                end
+                1: begin
+                    if (scratch_now !== old_value && scratch_now !== new_value) begin
+                        fail($sformatf("write cut after its request was registered leaves SCRATCH %h", scratch_now));
+                    end
+                end
+                default: begin
+                    if (scratch_now !== new_value) begin
+                        fail($sformatf("write cut in window %0d after its acknowledge leaves SCRATCH %h", window,
+                                       scratch_now));
+                    end
+                end
+            endcase
+            $display("cfg_rst_n (%s) in window %0d of a write: SCRATCH %h", short_pulse ? "1.3 ns" : "long", window,
+                     scratch_now);
+            wait_clk(100);
+
+            // read cut; the next read, of another register, must not take its data
+            fork
+                cfg_access(1'b0, REG_SCRATCH, 32'd0, data, outcome);
+                cfg_reset_in_window(window, short_pulse);
+            join
+            if (outcome == CFG_DONE) begin
+                fail($sformatf("read in window %0d completed before cfg_rst_n", window));
+            end
+            if (outcome == CFG_CUT_ACKED && data !== scratch_now) begin
+                fail($sformatf("read acknowledged before cfg_rst_n in window %0d returns %h, expected %h", window,
+                               data, scratch_now));
+            end
+            cfg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("first read after a read cut in window %0d", window));
+            cfg_expect(REG_SCRATCH, scratch_now, 32'hFFFF_FFFF, "SCRATCH after a read cut");
+            wait_clk(100);
+        end
+
+        wait_idle();
+        check_case_totals();
+    endtask
+
+    // ========================================================================
+    // regs
+    // ========================================================================
+
+    task automatic wait_commands_taken();
+        while (cmd_next < cmd_end || inject_next < inject_count) begin
+            @(posedge clk);
+        end
+        wait_clk(40);
+    endtask
+
+    task automatic run_regs();
+        logic [31:0] data;
+        logic [31:0] previous;
+        int          errors;
+        int          seen_before;
+        bit          busy_seen;
+        int          outcome;
+
+        power_on();
+
+        // reset values
+        cfg_expect(REG_ID,         ID_VALUE,       32'hFFFF_FFFF, "ID reset value");
+        cfg_expect(REG_PIC_SIZE,   PIC_SIZE_RESET, 32'hFFFF_FFFF, "PIC_SIZE reset value");
+        cfg_expect(REG_STATUS,     32'h0000_0100,  32'hFFFF_FFFF, "STATUS after reset");
+        cfg_expect(REG_ERR_COUNT,  32'd0,          32'hFFFF_FFFF, "ERR_COUNT reset value");
+        cfg_expect(REG_BEAT_COUNT, 32'd0,          32'hFFFF_FFFF, "BEAT_COUNT reset value");
+        cfg_expect(REG_FILL_COUNT, 32'd0,          32'hFFFF_FFFF, "FILL_COUNT reset value");
+        cfg_expect(REG_SCRATCH,    32'd0,          32'hFFFF_FFFF, "SCRATCH reset value");
+        cfg_expect(8'h07,          32'd0,          32'hFFFF_FFFF, "unlisted address 07");
+        cfg_expect(8'h80,          32'd0,          32'hFFFF_FFFF, "unlisted address 80");
+        cfg_expect(8'hFF,          32'd0,          32'hFFFF_FFFF, "unlisted address FF");
+
+        // read-write
+        cfg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+        cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH ones");
+        cfg_write(REG_SCRATCH, 32'hA5A5_5A5A);
+        cfg_expect(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH A5A55A5A");
+        cfg_write(REG_SCRATCH, 32'h5A5A_A5A5);
+        cfg_expect(REG_SCRATCH, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "SCRATCH 5A5AA5A5");
+        cfg_write(REG_PIC_SIZE, pic_size_word(4094, 8190));
+        cfg_expect(REG_PIC_SIZE, pic_size_word(4094, 8190), 32'h1FFF_1FFF, "PIC_SIZE 4094 x 8190");
+        cfg_write(REG_PIC_SIZE, pic_size_word(2, 1));
+        cfg_expect(REG_PIC_SIZE, pic_size_word(2, 1), 32'h1FFF_1FFF, "PIC_SIZE 2 x 1");
+        cfg_write(REG_PIC_SIZE, 32'hFFFF_FFFF);
+        cfg_expect(REG_PIC_SIZE, 32'h1FFF_1FFE, 32'h1FFF_1FFF, "PIC_SIZE ones, bit 0 not stored");
+
+        // read-only and unlisted addresses ignore writes
+        cfg_write(REG_ID, 32'h0000_0000);
+        cfg_write(8'h07, 32'hFFFF_FFFF);
+        cfg_write(8'hFF, 32'hFFFF_FFFF);
+        cfg_write(REG_STATUS, 32'hFFFF_FFFE);
+        cfg_expect(REG_ID,      ID_VALUE,      32'hFFFF_FFFF, "ID after a write");
+        cfg_expect(8'h07,       32'd0,         32'hFFFF_FFFF, "unlisted address 07 after a write");
+        cfg_expect(8'hFF,       32'd0,         32'hFFFF_FFFF, "unlisted address FF after a write");
+        cfg_expect(REG_STATUS,  32'h0000_0100, 32'hFFFF_FFFF, "STATUS after writing its read-only bits");
+        cfg_expect(REG_SCRATCH, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "SCRATCH after writes elsewhere");
+
+        // errors: a partition before the first header (8), then a reserved kind (1)
+        write_picture_size();
+        inject_at[0]   = 0;
+        inject_data[0] = CMD_PARTITION;
+        inject_count   = 1;
+        traffic_active = 1'b1;
+        last_progress  = cycle;
+        wait_commands_taken();
+        cfg_expect(REG_STATUS,    32'h0000_0181, 32'hFFFF_FFFF, "STATUS after a partition before any header");
+        cfg_expect(REG_ERR_COUNT, 32'd1,         32'hFFFF_FFFF, "ERR_COUNT after one error");
+        inject_at[1]   = 0;
+        inject_data[1] = CMD_RESERVED;
+        inject_count   = 2;
+        wait_commands_taken();
+        cfg_expect(REG_STATUS,    32'h0000_0181, 32'hFFFF_FFFF, "STATUS keeps the first error code");
+        cfg_expect(REG_ERR_COUNT, 32'd2,         32'hFFFF_FFFF, "ERR_COUNT after two errors");
+        cfg_write(REG_STATUS, 32'h0000_0000);
+        cfg_expect(REG_STATUS,    32'h0000_0181, 32'hFFFF_FFFF, "STATUS.err after writing 0");
+        cfg_write(REG_STATUS, 32'h0000_0001);
+        cfg_expect(REG_STATUS,    32'h0000_0100, 32'hFFFF_FFFF, "STATUS after clearing err");
+        cfg_expect(REG_ERR_COUNT, 32'd2,         32'hFFFF_FFFF, "ERR_COUNT after clearing STATUS.err");
+        inject_at[2]   = 0;
+        inject_data[2] = CMD_RESERVED;
+        inject_count   = 3;
+        wait_commands_taken();
+        cfg_expect(REG_STATUS,    32'h0000_0111, 32'hFFFF_FFFF, "STATUS after a reserved command");
+        cfg_write(REG_ERR_COUNT, 32'h0000_0000);
+        cfg_expect(REG_ERR_COUNT, 32'd0,         32'hFFFF_FFFF, "ERR_COUNT after a write");
+        cfg_write(REG_STATUS, 32'h0000_0001);
+
+        // traffic with a reserved command before the second header and a late first fill
+        errors = n_errors;
+        if (n_mbs > 1) begin
+            inject_at[3]   = mb_first_cmd(1);
+            inject_data[3] = CMD_RESERVED;
+            inject_count   = 4;
+            errors         = errors + 1;
+        end
+        fetch_late_fill    = 0;
+        fetch_late_latency = 300;
+        cmd_end            = n_cmds;
+
+        // commands wait for residual: not idle
+        wait_clk(500);
+        cfg_read(REG_STATUS, data);
+        if (data[STATUS_IDLE]) begin
+            fail($sformatf("STATUS.idle is 1 with commands waiting for residual (STATUS %h)", data));
+        end
+        busy_seen = data[STATUS_FILL_BUSY];
+        resid_end = n_resids;
+
+        // BEAT_COUNT never runs ahead of the port and never falls behind it
+        previous = 0;
+        while (!traffic_done()) begin
+            seen_before = beats_seen - beats_at_reset;
+            cfg_read(REG_BEAT_COUNT, data);
+            if (int'(data) < seen_before - 2 || int'(data) > beats_seen - beats_at_reset || data < previous) begin
+                fail($sformatf("BEAT_COUNT reads %0d with %0d to %0d beats out, %0d before", data, seen_before,
+                               beats_seen - beats_at_reset, previous));
+            end
+            previous = data;
+            if (!busy_seen) begin
+                cfg_read(REG_STATUS, data);
+                busy_seen = data[STATUS_FILL_BUSY];
+            end
+        end
+        if (!busy_seen) begin
+            fail("STATUS.fill_busy never read 1 during a fill of 300 cycles latency");
+        end
+        wait_idle();
+        check_counters(errors);
+        if (n_errors > 0 && (n_mbs == 1 || first_error_command() < mb_first_cmd(1))) begin
+            data = {22'd0, 1'b0, 1'b1, 4'(first_error_code()), 3'd0, 1'b1};
+        end
+        else begin
+            data = 32'h0000_0111;
+        end
+        cfg_expect(REG_STATUS, data, 32'h0000_03F1, "STATUS after the traffic");
+
+        // counters clear on write
+        cfg_write(REG_BEAT_COUNT, 32'h0000_0001);
+        cfg_write(REG_FILL_COUNT, 32'hFFFF_FFFF);
+        cfg_write(REG_ERR_COUNT,  32'h0000_0000);
+        cfg_expect(REG_BEAT_COUNT, 32'd0, 32'hFFFF_FFFF, "BEAT_COUNT after a write");
+        cfg_expect(REG_FILL_COUNT, 32'd0, 32'hFFFF_FFFF, "FILL_COUNT after a write");
+        cfg_expect(REG_ERR_COUNT,  32'd0, 32'hFFFF_FFFF, "ERR_COUNT after a write");
+
+        // rst_n low from 2 ns after an acknowledge for 10 ns
+        cfg_write(REG_SCRATCH, 32'h6B6B_1E1E);
+        fork
+            cfg_access(1'b0, REG_SCRATCH, 32'd0, data, outcome);
+            begin
+                @(posedge cfg_clk iff cfg_ack);
+                #2.0;
+                rst_n = 1'b0;
+                #10.0;
+                rst_n = 1'b1;
+            end
+        join
+        if (outcome != CFG_DONE || data !== 32'h6B6B_1E1E) begin
+            fail($sformatf("read acknowledged before rst_n returns %h", data));
+        end
+        cfg_expect(REG_SCRATCH,  32'd0,          32'hFFFF_FFFF, "first read after rst_n cut an acknowledge");
+        cfg_expect(REG_ID,       ID_VALUE,       32'hFFFF_FFFF, "ID after rst_n cut an acknowledge");
+        cfg_expect(REG_PIC_SIZE, PIC_SIZE_RESET, 32'hFFFF_FFFF, "PIC_SIZE after rst_n");
+        cfg_expect(REG_STATUS,   32'h0000_0100,  32'hFFFF_FFFF, "STATUS after rst_n");
+        traffic_active = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Test selection
+    // ========================================================================
+
+    int seed;
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if ($value$plusargs("seed=%d", seed)) begin
+            void'($urandom(seed));
+        end
+        load_case(test_name);
+
+        case (test_name)
+            "workload":   run_workload();
+            "shapes": begin
+                cmd_gap_pct   = 20;
+                resid_gap_pct = 10;
+                run_plain();
+            end
+            "edges": begin
+                fetch_gap_pct          = 10;
+                fetch_backpressure_pct = 10;
+                run_plain();
+            end
+            "weights": begin
+                cmd_gap_pct   = 5;
+                resid_gap_pct = 5;
+                run_plain();
+            end
+            "lists": begin
+                fetch_out_of_order = 1'b1;
+                fetch_gap_pct      = 5;
+                run_plain();
+            end
+            "fills":      run_fills();
+            "resid":      run_resid();
+            "reset_core": run_reset_core();
+            "reset_cfg":  run_reset_cfg();
+            "regs":       run_regs();
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        $display("BENCH PASS");
+        $finish;
+    end
+
+    // hard limit on simulated time
+    initial begin : watchdog
+        longint limit_cycles;
+        limit_cycles = 400000;
+        void'($value$plusargs("max_cycles=%d", limit_cycles));
+        wait (cycle >= limit_cycles);
+        fail($sformatf("watchdog: run exceeds %0d cycles", limit_cycles));
+    end
