@@ -107,20 +107,46 @@ module lmc_align (
     endgenerate
 
     // ========================================================================
-    // Stage R+2: (reference, half) select
+    // Stage R+2: (reference, half) select, strip and record-set decode
     // ========================================================================
+    // The strip fields are looked up from the incoming sid so that stage
+    // R+3 only shifts and selects. The record sets themselves are read at
+    // R+3: a set may load at edge R+2 of its first row.
+
+    wire [18:0] main_entry_in = strip_flat[19*m_tag[14:12] +: 19];
+    wire [18:0] pro_entry_in  = strip_flat[19*p_tag[14:12] +: 19];
 
     reg         main2_valid;
     reg  [14:0] main2_tag;
-    reg         main2_ref;
+    reg  [2:0]  main2_set;
+    reg  [3:0]  main2_rotate;
+    reg  [1:0]  main2_ipar;
+    reg  [4:0]  main2_use_b;
+    reg  [12:0] main2_fields;
     reg  [63:0] main2_bank0;
     reg  [63:0] main2_bank1;
 
     reg         pro2_valid;
-    reg  [14:0] pro2_tag;
-    reg         pro2_ref;
+    reg         pro2_edge;
+    reg  [2:0]  pro2_set;
+    reg  [1:0]  pro2_rir;
+    reg  [3:0]  pro2_rotate;
+    reg  [1:0]  pro2_ipar;
+    reg  [4:0]  pro2_use_b;
     reg  [63:0] pro2_bank0;
     reg  [63:0] pro2_bank1;
+
+    // dropped pixel k belongs to record B once ipar + k reaches 4
+    reg  [4:0]  main_use_b_in;
+    reg  [4:0]  pro_use_b_in;
+    integer     k;
+
+    always @(*) begin
+        for (k = 0; k < 5; k = k + 1) begin
+            main_use_b_in[k] = ({1'b0, main_entry_in[14:13]} + k >= 4);
+            pro_use_b_in[k]  = ({1'b0, pro_entry_in[14:13]} + k >= 4);
+        end
+    end
 
     wire        main2_clk;
     wire        pro2_clk;
@@ -151,32 +177,37 @@ module lmc_align (
 
     always @(posedge clk) begin
         main2_tag <= m_tag;
-        main2_ref <= m_ref;
-        pro2_tag  <= p_tag;
-        pro2_ref  <= p_ref;
+        pro2_edge <= p_tag[7];
     end
 
+    // rotate = {swap, shift}: first stored pixel within {bank1, bank0}
     always @(posedge main2_clk) begin
-        main2_bank0 <= tile_rdata[64*{m_ref, 1'b0, m_half} +: 64];
-        main2_bank1 <= tile_rdata[64*{m_ref, 1'b1, m_half} +: 64];
+        main2_set    <= {m_ref, m_tag[11:10]};
+        main2_rotate <= main_entry_in[18:15];
+        main2_ipar   <= main_entry_in[14:13];
+        main2_use_b  <= main_use_b_in;
+        main2_fields <= main_entry_in[12:0];
+        main2_bank0  <= tile_rdata[64*{m_ref, 1'b0, m_half} +: 64];
+        main2_bank1  <= tile_rdata[64*{m_ref, 1'b1, m_half} +: 64];
     end
 
     always @(posedge pro2_clk) begin
-        pro2_bank0 <= tile_rdata[64*{p_ref, 1'b0, p_half} +: 64];
-        pro2_bank1 <= tile_rdata[64*{p_ref, 1'b1, p_half} +: 64];
+        pro2_set    <= {p_ref, p_tag[11:10]};
+        pro2_rir    <= p_tag[9:8];
+        pro2_rotate <= pro_entry_in[18:15];
+        pro2_ipar   <= pro_entry_in[14:13];
+        pro2_use_b  <= pro_use_b_in;
+        pro2_bank0  <= tile_rdata[64*{p_ref, 1'b0, p_half} +: 64];
+        pro2_bank1  <= tile_rdata[64*{p_ref, 1'b1, p_half} +: 64];
     end
 
     // ========================================================================
-    // Stage R+3: bank swap, pixel shift, code and scale select
+    // Stage R+3: pixel rotate, code and scale select
     // ========================================================================
 
     // main path
-    wire [18:0]  main_entry     = strip_flat[19*main2_tag[14:12] +: 19];
-    wire         main_swap      = main_entry[18];
-    wire [2:0]   main_shift     = main_entry[17:15];
-    wire [1:0]   main_ipar      = main_entry[14:13];
-    wire [127:0] main_sixteen   = main_swap ? {main2_bank0, main2_bank1} : {main2_bank1, main2_bank0};
-    wire [67:0]  main_records   = record_flat[68*{main2_ref, main2_tag[11:10]} +: 68];
+    wire [255:0] main_words     = {main2_bank1, main2_bank0, main2_bank1, main2_bank0};
+    wire [67:0]  main_records   = record_flat[68*main2_set +: 68];
     wire [7:0]   main_row_a     = main_records[8*main2_tag[9:8] +: 8];
     wire [7:0]   main_row_b     = main_records[34 + 8*main2_tag[9:8] +: 8];
     wire [15:0]  main_row_codes = {main_row_b, main_row_a};
@@ -185,25 +216,21 @@ module lmc_align (
     reg  [9:0]   main_scale_sel;
 
     // prologue path
-    wire [18:0]  pro_entry      = strip_flat[19*pro2_tag[14:12] +: 19];
-    wire         pro_swap       = pro_entry[18];
-    wire [2:0]   pro_shift      = pro_entry[17:15];
-    wire [1:0]   pro_ipar       = pro_entry[14:13];
-    wire [127:0] pro_sixteen    = pro_swap ? {pro2_bank0, pro2_bank1} : {pro2_bank1, pro2_bank0};
-    wire [67:0]  pro_records    = record_flat[68*{pro2_ref, pro2_tag[11:10]} +: 68];
-    wire [7:0]   pro_row_a      = pro_records[8*pro2_tag[9:8] +: 8];
-    wire [7:0]   pro_row_b      = pro_records[34 + 8*pro2_tag[9:8] +: 8];
+    wire [255:0] pro_words      = {pro2_bank1, pro2_bank0, pro2_bank1, pro2_bank0};
+    wire [67:0]  pro_records    = record_flat[68*pro2_set +: 68];
+    wire [7:0]   pro_row_a      = pro_records[8*pro2_rir +: 8];
+    wire [7:0]   pro_row_b      = pro_records[34 + 8*pro2_rir +: 8];
     wire [15:0]  pro_row_codes  = {pro_row_b, pro_row_a};
     wire [1:0]   pro_scale_a    = pro_records[33:32];
     wire [1:0]   pro_scale_b    = pro_records[67:66];
     reg  [9:0]   pro_scale_sel;
 
-    // dropped pixel k belongs to record A while ipar + k < 4
-    integer k;
+    integer m;
+
     always @(*) begin
-        for (k = 0; k < 5; k = k + 1) begin
-            main_scale_sel[2*k +: 2] = ({1'b0, main_ipar} + k < 4) ? main_scale_a : main_scale_b;
-            pro_scale_sel[2*k +: 2]  = ({1'b0, pro_ipar} + k < 4) ? pro_scale_a : pro_scale_b;
+        for (m = 0; m < 5; m = m + 1) begin
+            main_scale_sel[2*m +: 2] = main2_use_b[m] ? main_scale_b : main_scale_a;
+            pro_scale_sel[2*m +: 2]  = pro2_use_b[m] ? pro_scale_b : pro_scale_a;
         end
     end
 
@@ -241,21 +268,21 @@ module lmc_align (
         main_hist_pro <= main2_tag[5];
         main_emit     <= main2_tag[4];
         main_out      <= main2_tag[3:0];
-        pro_edge      <= pro2_tag[7];
+        pro_edge      <= pro2_edge;
     end
 
     always @(posedge main3_clk) begin
-        main_phase    <= main_entry[3:0];
-        main_col_base <= main_entry[12:8];
-        main_col_lim  <= main_entry[7:4];
-        main_pixels   <= main_sixteen[8*main_shift +: 48];
-        main_codes    <= main_row_codes[2*main_ipar +: 10];
+        main_phase    <= main2_fields[3:0];
+        main_col_base <= main2_fields[12:8];
+        main_col_lim  <= main2_fields[7:4];
+        main_pixels   <= main_words[8*main2_rotate +: 48];
+        main_codes    <= main_row_codes[2*main2_ipar +: 10];
         main_scales   <= main_scale_sel;
     end
 
     always @(posedge pro3_clk) begin
-        pro_pixels <= pro_sixteen[8*pro_shift +: 48];
-        pro_codes  <= pro_row_codes[2*pro_ipar +: 10];
+        pro_pixels <= pro_words[8*pro2_rotate +: 48];
+        pro_codes  <= pro_row_codes[2*pro2_ipar +: 10];
         pro_scales <= pro_scale_sel;
     end
 

@@ -86,6 +86,7 @@ module lmc_comb (
     reg  signed [8:0] ctrl_weight;
     reg               ctrl_bufsel;
     reg  [3:0]        ctrl_shift;
+    reg  [8:0]        ctrl_clip_mask;
     reg  [7:0]        ctrl_round;
     reg  [7:0]        ctrl_offset;
     reg  [5:0]        ctrl_entry;
@@ -118,47 +119,56 @@ module lmc_comb (
 
     // a pair rounds at 2^L and shifts by L + 1; a single prediction
     // rounds at 2^(L-1) and shifts by L
+    wire [3:0]        shift_in     = {1'b0, logwd} + {3'd0, pair};
+
+    // bit i marks sum bit 8 + i, which lands at or above bit 8 after the shift
+    wire [8:0]        clip_mask_in = 9'h1FF << shift_in;
+
     always @(posedge ctrl_clk) begin
-        ctrl_mode   <= mode;
-        ctrl_weight <= weight;
-        ctrl_bufsel <= bufsel;
-        ctrl_shift  <= {1'b0, logwd} + {3'd0, pair};
-        ctrl_round  <= pair ? (8'd1 << logwd) : ((8'd1 << logwd) >> 1);
-        ctrl_offset <= pair ? offset_pair[8:1] : offset;
-        ctrl_entry  <= resid_base + {2'd0, ahead_out};
-        ctrl_pos    <= {mb_x, mb_y, row_base + ahead_out, quad};
-        fref_raddr  <= {quad, row_base + ahead_out};
+        ctrl_mode      <= mode;
+        ctrl_weight    <= weight;
+        ctrl_bufsel    <= bufsel;
+        ctrl_shift     <= shift_in;
+        ctrl_clip_mask <= clip_mask_in;
+        ctrl_round     <= pair ? (8'd1 << logwd) : ((8'd1 << logwd) >> 1);
+        ctrl_offset    <= pair ? offset_pair[8:1] : offset;
+        ctrl_entry     <= resid_base + {2'd0, ahead_out};
+        ctrl_pos       <= {mb_x, mb_y, row_base + ahead_out, quad};
+        fref_raddr     <= {quad, row_base + ahead_out};
     end
 
     // ========================================================================
-    // Stage R+11: weight multiply, first-reference write request
+    // Stage R+11: weight multiply in two halves
     // ========================================================================
     // The offset joins the rounding constant as offset << shift, so the
-    // rounding shift of stage R+13 also adds it.
+    // rounding shift of stage R+13 also adds it. The products of the low
+    // and high four sample bits are added at R+12.
 
-    reg  [63:0]       product;
+    reg  [51:0]       half_low;
+    reg  [51:0]       half_high;
     reg               product_valid;
+    reg               product_first;
     reg               product_pair;
     reg               product_bufsel;
     reg  [3:0]        product_shift;
+    reg  [8:0]        product_clip_mask;
     reg  [17:0]       product_bias;
     reg  [5:0]        product_entry;
     reg  [15:0]       product_pos;
 
-    reg               fref_wen0;
-    reg               fref_wen1;
-    reg  [5:0]        fref_waddr;
-
-    wire [63:0]       product_in;
+    wire [51:0]       low_in;
+    wire [51:0]       high_in;
     wire signed [17:0] offset_wide = $signed(ctrl_offset);
     wire [17:0]       bias_in     = (offset_wide <<< ctrl_shift) | {10'd0, ctrl_round};
 
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_multiply
-            wire signed [17:0] full = $signed({1'b0, pred_samples[8*i +: 8]}) * ctrl_weight;
+            wire signed [13:0] low  = $signed({1'b0, pred_samples[8*i     +: 4]}) * ctrl_weight;
+            wire signed [13:0] high = $signed({1'b0, pred_samples[8*i + 4 +: 4]}) * ctrl_weight;
 
-            assign product_in[16*i +: 16] = full[15:0];
+            assign low_in[13*i +: 13]  = low[12:0];
+            assign high_in[13*i +: 13] = high[12:0];
         end
     endgenerate
 
@@ -176,29 +186,33 @@ module lmc_comb (
     always @(posedge clk) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
-            fref_wen0     <= 1'b0;
-            fref_wen1     <= 1'b0;
+            product_first <= 1'b0;
         end else begin
             product_valid <= ctrl_pixel;
-            fref_wen0     <= ctrl_first & ~ctrl_bufsel;
-            fref_wen1     <= ctrl_first & ctrl_bufsel;
+            product_first <= ctrl_first;
         end
     end
 
     always @(posedge product_clk) begin
-        product        <= product_in;
-        product_pair   <= (ctrl_mode == MODE_SECOND);
-        product_bufsel <= ctrl_bufsel;
-        product_shift  <= ctrl_shift;
-        product_bias   <= bias_in;
-        product_entry  <= ctrl_entry;
-        product_pos    <= ctrl_pos;
-        fref_waddr     <= {ctrl_pos[1:0], ctrl_pos[5:2]};
+        half_low          <= low_in;
+        half_high         <= high_in;
+        product_pair      <= (ctrl_mode == MODE_SECOND);
+        product_bufsel    <= ctrl_bufsel;
+        product_shift     <= ctrl_shift;
+        product_clip_mask <= ctrl_clip_mask;
+        product_bias      <= bias_in;
+        product_entry     <= ctrl_entry;
+        product_pos       <= ctrl_pos;
     end
 
     // ========================================================================
     // First-reference buffers
     // ========================================================================
+
+    reg         fref_wen0;
+    reg         fref_wen1;
+    reg  [5:0]  fref_waddr;
+    reg  [63:0] fref_wdata;
 
     wire [63:0] fref_rdata0;
     wire [63:0] fref_rdata1;
@@ -210,7 +224,7 @@ module lmc_comb (
         .rdata (fref_rdata0),
         .wen   (fref_wen0),
         .waddr (fref_waddr),
-        .wdata (product)
+        .wdata (fref_wdata)
     );
 
     lmc_mem_fref u_fref_1 (
@@ -220,29 +234,38 @@ module lmc_comb (
         .rdata (fref_rdata1),
         .wen   (fref_wen1),
         .waddr (fref_waddr),
-        .wdata (product)
+        .wdata (fref_wdata)
     );
 
     // ========================================================================
-    // Stage R+12: sum with the first-list product and the bias
+    // Stage R+12: own product; sum with the first-list product and bias
     // ========================================================================
+    // The buffer read data enters only the last carry-save level.
 
     wire [63:0] fref_rdata = product_bufsel ? fref_rdata1 : fref_rdata0;
+    wire [63:0] own_in;
     wire [71:0] sum_in;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_sum
-            wire signed [15:0] own   = product[16*i +: 16];
-            wire signed [15:0] first = product_pair ? fref_rdata[16*i +: 16] : 16'sd0;
-            wire signed [17:0] total = own + first + $signed(product_bias);
+            wire [17:0] low    = {{5{half_low[13*i + 12]}}, half_low[13*i +: 13]};
+            wire [17:0] high   = {{1{half_high[13*i + 12]}}, half_high[13*i +: 13], 4'd0};
+            wire [17:0] first  = product_pair ? {{2{fref_rdata[16*i + 15]}}, fref_rdata[16*i +: 16]} : 18'd0;
+            wire [17:0] sum_1  = low ^ high ^ product_bias;
+            wire [17:0] cry_1  = ((low & high) | (low & product_bias) | (high & product_bias)) << 1;
+            wire [17:0] sum_2  = sum_1 ^ cry_1 ^ first;
+            wire [17:0] cry_2  = ((sum_1 & cry_1) | (sum_1 & first) | (cry_1 & first)) << 1;
+            wire [15:0] own    = low[15:0] + high[15:0];
 
-            assign sum_in[18*i +: 18] = total;
+            assign own_in[16*i +: 16] = own;
+            assign sum_in[18*i +: 18] = sum_2 + cry_2;
         end
     endgenerate
 
     reg  [71:0] sum;
     reg         sum_valid;
     reg  [3:0]  sum_shift;
+    reg  [8:0]  sum_clip_mask;
     reg         sum_resid_upper;
     reg  [15:0] sum_pos;
 
@@ -254,7 +277,7 @@ module lmc_comb (
 
     lmc_icg u_icg_sum (
         .clk         (clk),
-        .enable      (product_valid | ~rst_n),
+        .enable      (product_valid | product_first | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
@@ -265,20 +288,27 @@ module lmc_comb (
             resid_ren0 <= 1'b0;
             resid_ren1 <= 1'b0;
             resid_pop  <= 1'b0;
+            fref_wen0  <= 1'b0;
+            fref_wen1  <= 1'b0;
         end else begin
             sum_valid  <= product_valid;
             resid_ren0 <= product_valid & ~product_entry[5];
             resid_ren1 <= product_valid & product_entry[5];
             resid_pop  <= product_valid;
+            fref_wen0  <= product_first & ~product_bufsel;
+            fref_wen1  <= product_first & product_bufsel;
         end
     end
 
     always @(posedge sum_clk) begin
         sum             <= sum_in;
         sum_shift       <= product_shift;
+        sum_clip_mask   <= product_clip_mask;
         sum_resid_upper <= product_entry[5];
         sum_pos         <= product_pos;
         resid_raddr     <= product_entry[4:0];
+        fref_waddr      <= {product_pos[1:0], product_pos[5:2]};
+        fref_wdata      <= own_in;
     end
 
     // ========================================================================
@@ -342,11 +372,14 @@ module lmc_comb (
 
     wire [31:0] prediction_in;
 
+    // a non-negative sum saturates when a bit at or above 8 + shift is set
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_scale
-            wire signed [17:0] shifted = $signed(sum[18*i +: 18]) >>> sum_shift;
+            wire [17:0] value    = sum[18*i +: 18];
+            wire [7:0]  shifted  = value[sum_shift +: 8];
+            wire        overflow = |(value[16:8] & sum_clip_mask);
 
-            assign prediction_in[8*i +: 8] = shifted[17] ? 8'd0 : ((shifted[16:8] != 9'd0) ? 8'd255 : shifted[7:0]);
+            assign prediction_in[8*i +: 8] = value[17] ? 8'd0 : (overflow ? 8'd255 : shifted);
         end
     endgenerate
 

@@ -12,7 +12,8 @@ module lmc_interp (
     input  wire          win_emit,
     input  wire [3:0]    win_out,
     input  wire [3:0]    win_phase,
-    input  wire [71:0]   win_columns,
+    input  wire [79:0]   win_segment,
+    input  wire [35:0]   win_index,
 
     output reg           ahead_valid,
     output reg  [2:0]    ahead_sid,
@@ -39,8 +40,18 @@ module lmc_interp (
     endfunction
 
     // ========================================================================
-    // Stage R+6: horizontal six-tap, pair sums reduced to three vectors
+    // Stage R+6: column clamp, horizontal six-tap reduced to three vectors
     // ========================================================================
+
+    reg  [71:0] win_columns;
+    integer     c;
+
+    always @(*) begin
+        for (c = 0; c < 9; c = c + 1) begin
+            win_columns[8*c +: 8] = win_segment[8*win_index[4*c +: 4] +: 8];
+        end
+    end
+
     // b1 = (E + J) - 5 (F + I) + 20 (G + H). The two negated terms are
     // inverted and their two ones added back in the constant.
 

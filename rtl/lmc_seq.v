@@ -283,6 +283,12 @@ module lmc_seq (
     // Row issue and record reads
     // ------------------------------------------------------------------------
 
+    // The last fill write reaches the memory at the edge that ends the
+    // fill_done cycle; a read decided in that cycle samples the memory two
+    // edges later, so the half is open for reads one cycle before READY.
+    wire [3:0]  fill_done_mark = fill_done ? (4'd1 << {fill_done_ref, fill_done_half}) : 4'd0;
+    wire [3:0]  half_open      = half_ready | fill_done_mark;
+
     wire [87:0] slot_info;
     wire [7:0]  loaded;
     wire [1:0]  free_valid;
@@ -318,7 +324,7 @@ module lmc_seq (
         .sq_split      (sq_split),
         .sq_info       (sq_info),
         .sq_space      (sq_space),
-        .half_ready    (half_ready),
+        .half_open     (half_open),
         .slot_info     (slot_info),
         .loaded        (loaded),
         .free_valid    (free_valid),
@@ -354,7 +360,7 @@ module lmc_seq (
         .clk        (clk),
         .rst_n      (rst_n),
         .slot_info  (slot_info),
-        .half_ready (half_ready),
+        .half_open  (half_open),
         .free_valid (free_valid),
         .free_set   (free_set),
         .loaded     (loaded),

@@ -114,7 +114,6 @@ module lmc_seq_check (
     reg  [6:0]  taken;
 
     reg         hold_valid;
-    reg         hold_err;
     reg         hold_list;
     reg  [3:0]  hold_pic;
     reg  [1:0]  hold_wcode;
@@ -139,7 +138,7 @@ module lmc_seq_check (
     wire        c_bad_reach  = ({1'b0, c_xoff} + c_wquads > 3'd4) | ({1'b0, c_yoff} + c_hquads > 3'd4);
     wire        c_bad_role   = (c_role == 2'd3);
     wire        c_mismatch   = (hold_list == c_list) | (hold_wcode != c_wcode) | (hold_hcode != c_hcode) | (hold_xoff != c_xoff) | (hold_yoff != c_yoff);
-    wire        c_bad_pair   = (c_role == ROLE_SECOND) & (~hold_valid | (~hold_err & c_mismatch));
+    wire        c_bad_pair   = (c_role == ROLE_SECOND) & (~hold_valid | c_mismatch);
     wire        c_bad_weight = (~c_weight[8] & c_weight[7] & (|c_weight[6:0])) | (c_weight[8] & ~c_weight[7]);
     wire        c_bad_beats  = (c_role != ROLE_FIRST) & (c_taken > 8'd64);
 
@@ -254,7 +253,7 @@ module lmc_seq_check (
     reg         pair_next;
 
     wire        decide_go;
-    wire        load_from_hold = (state == S_ACT) & act_pair & ~hold_err;
+    wire        load_from_hold = (state == S_ACT) & act_pair;
     wire        load_from_dec  = ((state == S_ACT) & act_single) | ((state == S_DECIDE) & decide_go & pair_next);
 
     always @(posedge clk) begin
@@ -539,7 +538,6 @@ module lmc_seq_check (
             bufsel     <= 1'b1;
             taken      <= 7'd0;
             hold_valid <= 1'b0;
-            hold_err   <= 1'b0;
             pair_next  <= 1'b0;
             err_event  <= 1'b0;
             err_code   <= 4'd0;
@@ -557,21 +555,14 @@ module lmc_seq_check (
                 S_ACT: begin
                     if (act_break) begin
                         hold_valid <= 1'b0;
-                        if (~hold_err) begin
-                            err_event <= 1'b1;
-                            err_code  <= 4'd5;
-                        end
+                        err_event  <= 1'b1;
+                        err_code   <= 4'd5;
                     end
                     else if (act_error) begin
-                        err_event <= 1'b1;
-                        err_code  <= d_error;
-                        if (d_second)
-                            hold_valid <= 1'b0;
-                        if (d_partition & (d_role == ROLE_FIRST)) begin
-                            hold_valid <= 1'b1;
-                            hold_err   <= 1'b1;
-                        end
-                        state <= S_IDLE;
+                        hold_valid <= 1'b0;
+                        err_event  <= 1'b1;
+                        err_code   <= d_error;
+                        state      <= S_IDLE;
                     end
                     else if (act_close) begin
                         if (act_close_go) begin
@@ -589,7 +580,6 @@ module lmc_seq_check (
                     end
                     else if (act_hold) begin
                         hold_valid <= 1'b1;
-                        hold_err   <= 1'b0;
                         state      <= S_IDLE;
                     end
                     else if (act_single) begin
@@ -599,13 +589,9 @@ module lmc_seq_check (
                     end
                     else if (act_pair) begin
                         hold_valid <= 1'b0;
-                        if (hold_err)
-                            state <= S_IDLE;
-                        else begin
-                            taken     <= taken + d_beats;
-                            pair_next <= 1'b1;
-                            state     <= S_W1;
-                        end
+                        taken      <= taken + d_beats;
+                        pair_next  <= 1'b1;
+                        state      <= S_W1;
                     end
                 end
                 S_W1: begin

@@ -33,7 +33,7 @@ module lmc_seq_issue (
     input  wire [65:0] sq_info,
     output wire        sq_space,
 
-    input  wire [3:0]  half_ready,
+    input  wire [3:0]  half_open,
 
     output wire [87:0] slot_info,
     input  wire [7:0]  loaded,
@@ -262,7 +262,7 @@ module lmc_seq_issue (
     wire        h_strip    = h_valid & ~h_discard;
     wire        h_emits    = (h_mode != 2'd1);
     wire        h_resid_ok = ~h_emits | (unclaimed >= {2'd0, h_rows});
-    wire        h_start_ok = h_strip & half_ready[{h_list, h_half}] & h_resid_ok & h_loaded & (~h_split | h_next_loaded);
+    wire        h_start_ok = h_strip & half_open[{h_list, h_half}] & h_resid_ok & h_loaded & (~h_split | h_next_loaded);
     wire        pro_start  = main_go & main_pre & ~pro_phase & h_start_ok & (h_list != cur_list);
     wire        pro_finish = main_go & main_last & pro_phase;
     wire        idle_start = ~cur_valid & h_start_ok;

@@ -32,7 +32,8 @@ module lmc_upsamp (
     output reg           win_emit,
     output reg  [3:0]    win_out,
     output reg  [3:0]    win_phase,
-    output reg  [71:0]   win_columns
+    output reg  [79:0]   win_segment,
+    output reg  [35:0]   win_index
 );
 
     // ========================================================================
@@ -89,7 +90,7 @@ module lmc_upsamp (
     end
 
     // ========================================================================
-    // Stage R+4: gradients and direction choice
+    // Stage R+4: gradients and the three candidate values
     // ========================================================================
 
     wire [47:0] up_pixels  = main_hist_pro ? pro_old_pixels : hist_old_pixels;
@@ -102,8 +103,22 @@ module lmc_upsamp (
     wire        right_edge       = main_col_lim[0] & (main_col_lim < 4'd11);
     wire [2:0]  right_edge_pixel = main_col_lim[3:1];
 
-    wire [44:0] pair_sums;
-    wire [29:0] residuals;
+    // clip255(((left + right + 1) >> 1) + residual) as one three-operand sum
+    function [7:0] restored;
+        input [7:0] left;
+        input [7:0] right;
+        input [5:0] residual;
+        reg   [10:0] total;
+        begin
+            total    = {3'b000, left} + {3'b000, right} + {{4{residual[5]}}, residual, 1'b1};
+            restored = total[10] ? 8'd0 : (total[9] ? 8'd255 : total[8:1]);
+        end
+    endfunction
+
+    wire [119:0] pair_values;
+    wire [119:0] gradients;
+    wire [4:0]   forced;
+    wire [29:0]  residuals;
 
     genvar k;
     generate
@@ -115,25 +130,27 @@ module lmc_upsamp (
             wire [7:0] down_left  = main_pixels[8*k +: 8];
             wire [7:0] down_right = main_pixels[8*k + 8 +: 8];
 
-            // absolute differences
-            wire [8:0] diff_h = {1'b0, mid_left} - {1'b0, mid_right};
-            wire [8:0] diff_d = {1'b0, up_left}  - {1'b0, down_right};
-            wire [8:0] diff_a = {1'b0, up_right} - {1'b0, down_left};
-            wire [7:0] grad_h = diff_h[8] ? (8'd0 - diff_h[7:0]) : diff_h[7:0];
-            wire [7:0] grad_d = diff_d[8] ? (8'd0 - diff_d[7:0]) : diff_d[7:0];
-            wire [7:0] grad_a = diff_a[8] ? (8'd0 - diff_a[7:0]) : diff_a[7:0];
+            // absolute differences, both signs at once
+            wire [8:0] diff_h     = {1'b0, mid_left}   - {1'b0, mid_right};
+            wire [8:0] diff_d     = {1'b0, up_left}    - {1'b0, down_right};
+            wire [8:0] diff_a     = {1'b0, up_right}   - {1'b0, down_left};
+            wire [7:0] negated_h  = mid_right  - mid_left;
+            wire [7:0] negated_d  = down_right - up_left;
+            wire [7:0] negated_a  = down_left  - up_right;
+            wire [7:0] grad_h     = diff_h[8] ? negated_h : diff_h[7:0];
+            wire [7:0] grad_d     = diff_d[8] ? negated_d : diff_d[7:0];
+            wire [7:0] grad_a     = diff_a[8] ? negated_a : diff_a[7:0];
 
-            // pair sums
+            // the three candidate values, restored and clipped
             wire       at_right = right_edge & (right_edge_pixel == k);
-            wire [8:0] sum_h    = {1'b0, mid_left} + {1'b0, at_right ? mid_left : mid_right};
-            wire [8:0] sum_d    = {1'b0, up_left}  + {1'b0, down_right};
-            wire [8:0] sum_a    = {1'b0, up_right} + {1'b0, down_left};
+            wire [5:0] residual = residuals[6*k +: 6];
+            wire [7:0] value_h  = restored(mid_left, at_right ? mid_left : mid_right, residual);
+            wire [7:0] value_d  = restored(up_left, down_right, residual);
+            wire [7:0] value_a  = restored(up_right, down_left, residual);
 
-            // ties: horizontal, then diagonal, then antidiagonal
-            wire       take_h = mid_edge | at_right | ((grad_h <= grad_d) & (grad_h <= grad_a));
-            wire       take_d = grad_d <= grad_a;
-
-            assign pair_sums[9*k +: 9] = take_h ? sum_h : (take_d ? sum_d : sum_a);
+            assign pair_values[24*k +: 24] = {value_a, value_d, value_h};
+            assign gradients[24*k +: 24]   = {grad_a, grad_d, grad_h};
+            assign forced[k]               = mid_edge | at_right;
 
             // residual (2 * code - 3) * 2^scale
             wire [1:0]        code  = mid_codes[2*k +: 2];
@@ -167,8 +184,9 @@ module lmc_upsamp (
     reg         rest4_emit;
     reg  [3:0]  rest4_out;
     reg  [3:0]  rest4_phase;
-    reg  [44:0] rest4_sums;
-    reg  [29:0] rest4_residuals;
+    reg  [119:0] rest4_values;
+    reg  [119:0] rest4_gradients;
+    reg  [4:0]   rest4_forced;
     reg  [39:0] rest4_stored;
     reg  [35:0] rest4_index;
 
@@ -198,27 +216,32 @@ module lmc_upsamp (
     end
 
     always @(posedge rest4_clk) begin
-        rest4_sums      <= pair_sums;
-        rest4_residuals <= residuals;
+        rest4_values    <= pair_values;
+        rest4_gradients <= gradients;
+        rest4_forced    <= forced;
         rest4_stored    <= mid_pixels[39:0];
         rest4_index     <= clamp_index;
     end
 
     // ========================================================================
-    // Stage R+5: mean, residual, clip and column clamp
+    // Stage R+5: direction choice
     // ========================================================================
+    // The column clamp selects from this segment in lmc_interp.
 
     wire [79:0] segment;
 
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_restore
-            wire signed [5:0]  residual = rest4_residuals[6*k +: 6];
-            wire signed [10:0] total    = $signed({2'b00, rest4_sums[9*k +: 9]}) + $signed({residual, 1'b1});
-            wire signed [9:0]  value    = total[10:1];
-            wire [7:0]         clipped  = value[9] ? 8'd0 : (value[8] ? 8'd255 : value[7:0]);
+            wire [7:0] grad_h = rest4_gradients[24*k      +: 8];
+            wire [7:0] grad_d = rest4_gradients[24*k + 8  +: 8];
+            wire [7:0] grad_a = rest4_gradients[24*k + 16 +: 8];
+
+            // ties: horizontal, then diagonal, then antidiagonal
+            wire       take_h = rest4_forced[k] | ((grad_h <= grad_d) & (grad_h <= grad_a));
+            wire       take_d = grad_d <= grad_a;
 
             assign segment[16*k +: 8]     = rest4_stored[8*k +: 8];
-            assign segment[16*k + 8 +: 8] = clipped;
+            assign segment[16*k + 8 +: 8] = take_h ? rest4_values[24*k +: 8] : (take_d ? rest4_values[24*k + 8 +: 8] : rest4_values[24*k + 16 +: 8]);
         end
     endgenerate
 
@@ -247,9 +270,8 @@ module lmc_upsamp (
     end
 
     always @(posedge win_clk) begin
-        for (j = 0; j < 9; j = j + 1) begin
-            win_columns[8*j +: 8] <= segment[8*rest4_index[4*j +: 4] +: 8];
-        end
+        win_segment <= segment;
+        win_index   <= rest4_index;
     end
 
 endmodule

@@ -453,7 +453,8 @@ module luma_mc (
     wire         win_emit;
     wire [3:0]   win_out;
     wire [3:0]   win_phase;
-    wire [71:0]  win_columns;
+    wire [79:0]  win_segment;
+    wire [35:0]  win_index;
 
     lmc_upsamp u_upsamp (
         .clk           (clk),
@@ -482,7 +483,8 @@ module luma_mc (
         .win_emit      (win_emit),
         .win_out       (win_out),
         .win_phase     (win_phase),
-        .win_columns   (win_columns)
+        .win_segment   (win_segment),
+        .win_index     (win_index)
     );
 
     wire         ahead_valid;
@@ -499,7 +501,8 @@ module luma_mc (
         .win_emit     (win_emit),
         .win_out      (win_out),
         .win_phase    (win_phase),
-        .win_columns  (win_columns),
+        .win_segment  (win_segment),
+        .win_index    (win_index),
         .ahead_valid  (ahead_valid),
         .ahead_sid    (ahead_sid),
         .ahead_out    (ahead_out),
