@@ -1,0 +1,44 @@
+# ============================================================================
+# Makefile : luma_mc build, test, flow and sign-off targets
+# ============================================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+SIGNOFF    ?= signoff
+CONFIG     := signoff/luma_mc.toml
+THREADS    ?= 8
+
+.PHONY: all test model-test cases bench early signoff ci clean-signoff
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Reference model and testbench
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+test: model-test bench
+
+-include model/model.mk
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(PLACE_ODB)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/signoff/early
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+ci:
+	bash .ci/run
