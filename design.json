@@ -68,6 +68,7 @@
       "+test=weights",
       "+test=lists",
       "+test=fills",
+      "+test=order",
       "+test=resid",
       "+test=reset_core",
       "+test=reset_cfg",

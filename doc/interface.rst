@@ -208,6 +208,8 @@ enter as soon as an entry is free.
 =========
 
 pix_valid is high for one cycle with each beat; there is no ready.
+pix_data and pix_pos are undefined while pix_valid is low, also during
+and after a reset.
 pix_data holds four pixels, pixel j (output column j of the strip) in
 bits [8j+7:8j]. pix_pos is:
 

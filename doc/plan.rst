@@ -240,8 +240,8 @@ The rules are:
 * The check step reserves the half (count + 1) when it annotates a
   command with it. The issue step releases it (count - 1) in the cycle
   in which the command's last stored row is read.
-* A fill may start only into a half whose count is 0 and which is not
-  FILLING. The check step then sets the tag, sets FILLING and reserves
+* A fill may start only into a half whose count is 0, which is not
+  FILLING and whose last read was at least three cycles ago. The check step then sets the tag, sets FILLING and reserves
   the half for the command that missed. When both halves of the list
   are free, the one used less recently is filled.
 * A strip may start only from a READY half. Its start conditions are
@@ -318,14 +318,29 @@ prologue would be read, two cycles before the previous strip ends:
 * its half is READY;
 * for a strip that emits pixels (single or second-of-pair), Hp
   residual beats of its macroblock are in the residual FIFO and not
-  yet claimed.
+  yet claimed;
+* the record sets of its first rows are loaded (section 5.3).
 
 If they hold, the prologue is read and the strip follows the previous
 one without a gap. If not, the strip waits and reads its own prologue
 when they hold. A second-list strip needs no further condition: its
 first-list strip was issued before it, and the fixed pipeline writes
-every first-reference row at least Hp + 1 cycles before the second
-pass reads it. An assertion in lmc_comb checks that order.
+every first-reference row before the second pass reads it (section
+5.2). An assertion in lmc_comb checks that order.
+
+The record reader of each list reads the records of a half from the
+cycle in which its fill completes, four reads for the two record sets
+that a strip starting at a group boundary needs. Such a strip keeps
+its place without a gap when its fill completed at least three cycles
+before its prologue check; any other strip needs one cycle. A half
+becomes readable in the cycle of its fill_done, since the last fill
+write reaches the memory at the end of that cycle.
+
+A discard of a macroblock's unused residual beats (interface, section
+2.3) is an entry of the issue queue behind the macroblock's strips. It
+waits until every earlier claimed beat has been read and the beats are
+present, then frees them, so the writer never overtakes a claimed beat.
+A strip that follows a discard reads its own prologue.
 
 4.3 Throughput
 --------------
@@ -365,22 +380,31 @@ edge     stage
 R        tile and side-record memories read
 R+1      capture registers beside each memory's pins
 R+2      (reference, half) select for the main and prologue paths; record
-         set load
-R+3      bank swap, six stored pixels shifted out, codes and scales
-         selected
-R+4      upsampler: gradients, direction choice
-R+5      upsampler: mean, residual, clip; two-row history shift
-R+6      column clamp, horizontal six-tap intermediates b1
-R+7      five-row delay lines, vertical partial sums
-R+8      vertical and centre six-tap sums
-R+9      rounding, clipping, quarter-sample average
-R+10     multiply by weight
-R+11     first pass: product written to the buffer; second pass:
-         buffered product read, sum with the second product
-R+12     rounding shift, offsets, prediction clip
-R+13     residual add, clip
-R+14     east output register (pix_valid, pix_data, pix_pos)
+         set load; strip fields and record set decoded
+R+3      bank swap and shift as one rotate, six stored pixels, codes and
+         scales selected
+R+4      upsampler: gradients and the three candidate restored values
+R+5      upsampler: direction choice; two-row histories shift
+R+6      column clamp, horizontal pair sums
+R+7      b1 intermediates; five-row delay lines load
+R+8      vertical and centre six-tap partial sums
+R+9      vertical and centre sums, rounding of b and s
+R+10     clip of h and j, quarter-sample average; first-reference read
+         requested
+R+11     weight multiply as two half products
+R+12     own product, first-list product and bias summed
+R+13     rounding shift and prediction clip; first pass: product written
+         to the buffer
+R+14     residual add and clip into the east register (pix_valid,
+         pix_data, pix_pos)
 =======  ===================================================================
+
+The offset is folded into the rounding term of the shift, which is
+exact. The first-pass product is written at edge R+13 of its row. The
+second-list row is read at least Hp >= 4 cycles after the first-list
+row, so its request at its own R+10 comes after that write. An
+assertion in lmc_comb holds this order, and a second assertion holds
+every output beat to R+14.
 
 5.3 Row interface between the read side and the datapath
 --------------------------------------------------------

@@ -116,6 +116,7 @@ class CaseBuilder:
         self.resid_spread = 40
         self.junk = False
         self.phases = {}
+        self.pacing = False
 
     def content(self, slot):
         self.contents[slot] = make_reference(self.rng, self.width, self.height)
@@ -186,7 +187,8 @@ def case_workload():
 def case_shapes():
     # Every layout four times: single on list 0, single on list 1, pairs
     # with the first on list 0, pairs with the first on list 1. The phases
-    # run through all 16 quarter positions in each pass.
+    # run through all 16 quarter positions in each pass. Nine macroblocks
+    # of 16x4 pairs follow in which strips wait for their record sets.
     case = CaseBuilder("shapes", 256, 128, 202)
     case.content(0)
     case.content(1)
@@ -216,6 +218,7 @@ def case_shapes():
                               quarter_vector(rng, 20, yg), weight, offset, logwd)
                     case.pair(first, second, shape)
     assert len(case.phases) == 4 and all(len(p) == 16 for p in case.phases.values())
+    add_record_stress(case, 2, 9)
     return case
 
 
@@ -466,6 +469,57 @@ def case_resid():
     return case
 
 
+def add_record_stress(case, first_mb_x, count):
+    # Pairs of 16x4 partitions. Every strip's first stored row is the last
+    # row of a record group and its last row starts a new group (iy a
+    # multiple of 4 for yf = 0, iy - 1 a multiple of 4 otherwise), so a
+    # 4-cycle strip needs three record sets and strips wait for the record
+    # reader.
+    rng = case.rng
+
+    def vector(phase_y):
+        mvx = quarter_vector(rng, 12, rng.randrange(4))
+        step = rng.choice((-1, 0, 1))
+        mvy = 16 * step + (4 + phase_y if phase_y else 0)
+        return mvx, mvy
+
+    for k in range(count):
+        case.macroblock(first_mb_x + k, 1)
+        for shape in LAYOUTS["16x4"]:
+            yf0 = 0 if k % 3 else rng.randrange(1, 4)
+            yf1 = 0 if k % 3 != 1 else rng.randrange(1, 4)
+            mvx0, mvy0 = vector(yf0)
+            mvx1, mvy1 = vector(yf1)
+            case.pair((0, 0, mvx0, mvy0, rng.randint(16, 48), rng.randint(-8, 8), 5),
+                      (1, 1, mvx1, mvy1, rng.randint(16, 48), rng.randint(-8, 8), 5), shape)
+
+def case_order():
+    # One 16x16 partition a macroblock, all at one window origin (32, 12),
+    # so a store names its window. The bench sends each macroblock only once
+    # every beat before it has left: no reservation is held when a partition
+    # is checked, and the fills follow the hit and least-recently-used rules
+    # alone (plan sections 3.2 and 3.3). In each round a, b, b, c, b, a the
+    # fill of c must replace a, so a wrong choice shows as a fill of b.
+    case = CaseBuilder("order", 128, 64, 1212)
+    for slot in range(3):
+        case.content(slot)
+    case.store_map = IDENTITY_MAP
+    case.pacing = True
+    rng = case.rng
+    rounds = [(0, 1, 2), (1, 2, 0), (2, 0, 1), (0, 2, 1), (1, 0, 2), (2, 1, 0)]
+    for ref_list in (0, 1):
+        for a, b, c in rounds:
+            # a, b, b, c, b, a: c evicts a, the less recently used
+            for store in (a, b, b, c, b, a):
+                case.macroblock(2, 1)
+                mvx = 4 * rng.randint(4, 12) + rng.randrange(4)
+                mvy = 4 * rng.randint(-1, 2) + rng.randrange(4)
+                case.single(ref_list, store, LAYOUTS["16x16"][0], mvx, mvy,
+                            rng.randint(16, 48), rng.randint(-8, 8), 5)
+        case.new_picture()
+    return case
+
+
 def case_short(name, seed, count):
     case = CaseBuilder(name, 128, 64, seed)
     case.content(0)
@@ -511,6 +565,7 @@ CASE_FUNCTIONS = [
     lambda: case_short("reset_core", 808, 6),
     lambda: case_short("reset_cfg", 909, 4),
     case_regs,
+    case_order,
 ]
 
 # ----------------------------------------------------------------------------
@@ -610,6 +665,12 @@ def write_case(case):
                 ["%08x%08x%08x" % entry for entry in result.macroblocks])
     write_lines(os.path.join(folder, "errors.hex"),
                 hex_words([(index << 4) | code for index, code in result.errors], 8))
+    if case.pacing:
+        # with no reservation held at any check, the model's fills are exact
+        assert result.fill_count_exact
+        write_lines(os.path.join(folder, "fills.hex"),
+                    hex_words([(picture << 24) | (x0 << 12) | y0
+                               for _, _, picture, x0, y0 in result.tags.fills], 8))
 
     summary = {"beats": len(result.beats), "macroblocks": result.macroblock_count,
                "errors": len(result.errors), "fills": len(result.tags.fills),

@@ -10,13 +10,14 @@ module lmc_tb;
     // Sizes of the case tables
     // ========================================================================
 
-    localparam int STORED_SIZE  = 4 * 128 * 2048;
-    localparam int RECORD_SIZE  = 4 * 32 * 512;
-    localparam int CMD_MAX      = 16384;
-    localparam int RESID_MAX    = 65536;
-    localparam int EXPECT_MAX   = 65536;
-    localparam int MB_MAX       = 1024;
-    localparam int INJECT_MAX   = 16;
+    localparam int STORED_SIZE   = 4 * 128 * 2048;
+    localparam int RECORD_SIZE   = 4 * 32 * 512;
+    localparam int CMD_MAX       = 16384;
+    localparam int RESID_MAX     = 65536;
+    localparam int EXPECT_MAX    = 65536;
+    localparam int MB_MAX        = 1024;
+    localparam int INJECT_MAX    = 16;
+    localparam int FILL_PLAN_MAX = 256;
 
     // Register map
     localparam logic [7:0] REG_ID         = 8'h00;

@@ -14,6 +14,7 @@
     logic [31:0]  sched         [0:EXPECT_MAX-1];
     logic [31:0]  error_events  [0:1023];
     logic [1:0]   pic_map       [0:15];
+    logic [31:0]  fill_plan     [0:FILL_PLAN_MAX-1];
 
     int pic_width;
     int pic_height;
@@ -197,4 +198,22 @@
         string path;
         read_required("sched.hex", path);
         $readmemh(path, sched);
+    endtask
+
+    // fills.hex: {store[3:0], x0[11:0], y0[11:0]} of each fill in order
+    task automatic load_fill_plan();
+        string path;
+        if (predicted_fills < 0 || predicted_fills > FILL_PLAN_MAX) begin
+            fail($sformatf("case %s has no exact fill count", test_name));
+        end
+        for (int i = 0; i < FILL_PLAN_MAX; i++) begin
+            fill_plan[i] = 32'hFFFF_FFFF;
+        end
+        read_required("fills.hex", path);
+        $readmemh(path, fill_plan);
+        for (int i = 0; i < predicted_fills; i++) begin
+            if (fill_plan[i] === 32'hFFFF_FFFF) begin
+                fail($sformatf("%s has %0d of %0d fills", path, i, predicted_fills));
+            end
+        end
     endtask

@@ -29,8 +29,12 @@
     logic [63:0] inject_data   [0:INJECT_MAX-1];
     int          inject_count;
     int          inject_next;
+    bit          cmd_pace;
+    int          pace_mb;
 
     initial begin
+        cmd_pace      = 1'b0;
+        pace_mb       = 0;
         cmd_next      = 0;
         cmd_end       = 0;
         cmd_gap_pct   = 0;
@@ -55,6 +59,9 @@
                     inject_next = inject_next + 1;
                 end
                 else begin
+                    if (cmd_data_q[63:62] == 2'b00) begin
+                        pace_mb = pace_mb + 1;
+                    end
                     cmd_next = cmd_next + 1;
                 end
                 cmds_taken    = cmds_taken + 1;
@@ -67,7 +74,7 @@
                     cmd_data_q    = inject_data[inject_next];
                     cmd_is_inject = 1'b1;
                 end
-                else if (cmd_next < cmd_end) begin
+                else if (cmd_next < cmd_end && !pace_hold()) begin
                     cmd_valid_q   = 1'b1;
                     cmd_data_q    = cmds[cmd_next];
                     cmd_is_inject = 1'b0;
@@ -80,6 +87,13 @@
         cmd_valid <= cmd_valid_q;
         cmd_data  <= cmd_data_q;
     end
+
+    // With pacing, a macroblock header waits until every beat before its
+    // macroblock has left, so no half is reserved when its partitions are
+    // checked.
+    function automatic bit pace_hold();
+        return cmd_pace && cmds[cmd_next][63:62] == 2'b00 && exp_next < mb_first_beat(pace_mb);
+    endfunction
 
     // ========================================================================
     // Residual source
@@ -244,6 +258,28 @@
         return data;
     endfunction
 
+    // With no reservation held at any check, the hit rule and the
+    // least-recently-used rule alone decide the fills (plan, sections 3.2
+    // and 3.3), and the reference model's list of fills is exact.
+    bit fill_plan_check;
+
+    initial begin
+        fill_plan_check = 1'b0;
+    end
+
+    task automatic check_fill_plan();
+        logic [31:0] want;
+        if (fetch_fills >= predicted_fills) begin
+            fail($sformatf("fill %0d (store %0d x0 %0d y0 %0d) beyond the %0d fills of the model", fetch_fills,
+                           fill_store, fill_x0, fill_y0, predicted_fills));
+        end
+        want = fill_plan[fetch_fills];
+        if (fill_store != want[27:24] || fill_x0 != int'(want[23:12]) || fill_y0 != int'(want[11:0])) begin
+            fail($sformatf("fill %0d is store %0d x0 %0d y0 %0d, the model fills store %0d x0 %0d y0 %0d", fetch_fills,
+                           fill_store, fill_x0, fill_y0, want[27:24], want[23:12], want[11:0]));
+        end
+    endtask
+
     // Requests of a fill come in the order of the plan: for each group of
     // four rows, the four pixel lines and then the record row.
     task automatic check_fill_order(input logic kind, input logic [3:0] store, input int y, input int x0);
@@ -264,6 +300,9 @@
             fill_store = store;
             fill_x0    = x0;
             fill_y0    = y;
+            if (fill_plan_check) begin
+                check_fill_plan();
+            end
         end
         group  = fill_index / 5;
         step   = fill_index % 5;

@@ -289,6 +289,20 @@
     endtask
 
     // ========================================================================
+    // order
+    // ========================================================================
+
+    task automatic run_order();
+        load_fill_plan();
+        cmd_pace        = 1'b1;
+        fill_plan_check = 1'b1;
+        run_plain();
+        if (fills_done != predicted_fills) begin
+            fail($sformatf("%0d fills, the model fills %0d", fills_done, predicted_fills));
+        end
+    endtask
+
+    // ========================================================================
     // resid
     // ========================================================================
 
@@ -735,6 +749,7 @@
                 fetch_gap_pct      = 5;
                 run_plain();
             end
+            "order":      run_order();
             "fills":      run_fills();
             "resid":      run_resid();
             "reset_core": run_reset_core();
