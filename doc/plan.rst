@@ -599,3 +599,35 @@ scan_* (shift)      5 ns         5 ns
 Revision B raises fetch_rsp_* to 438 ps and pix_* to 421 ps and moves
 the residual pins to the north end of the west edge. Since every port
 is a register at the pin, no logic changes.
+
+10. Protocol models
+===================
+
+Two Murphi models, run by ``make model`` outside CI, check the tile
+protocol and the sequencer before and beside the RTL.
+
+=======================  ================================================================
+model                    scope and result
+=======================  ================================================================
+tile_protocol.m          one list, two halves, two fetch tags, three requests of two
+                         beats; hit, miss and reservation, least-recently-used choice,
+                         prologue reads, strips, new-picture command. Ownership, data,
+                         order and liveness hold (3.96 M states, 43 s).
+seq_pipeline.m           both lists cycle by cycle: check step, a 2-entry issue queue,
+                         prologue decision two cycles before a strip ends, delayed
+                         releases and pops, residual FIFO one macroblock deep,
+                         discards. FIFO bounds, start conditions, data, order and
+                         liveness hold (388 k states, 144 s).
+=======================  ================================================================
+
+The sequencer model leaves out the deeper issue queue of the RTL (with
+two entries no fill ever waits behind a reservation, so "a reserved
+half is never filled" is checked by the tile model only), the error
+codes other than 7 and 8, broken pairs, and the per-cycle timing of a
+fill, which is one busy interval. Positions and version bits are
+shifted to canonical values at the end of each cycle, so a trace shows
+shifted values. Writing the models settled three rules of this plan:
+the discard waits behind the macroblock's strips (section 4.2), a
+release takes effect at the memory edge of the last row while the check
+step still sees the old count, and the reservation counter must count
+to the queue depth plus the releases in flight.
