@@ -1,0 +1,6 @@
+# ============================================================================
+# func.sdc : luma_mc functional mode, clk at 842 ps
+# ============================================================================
+
+set sdc_mode func
+source [file join [file dirname [file normalize [info script]]] common.sdc]

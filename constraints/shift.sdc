@@ -1,0 +1,6 @@
+# ============================================================================
+# shift.sdc : luma_mc scan shift mode, both clocks at 10 ns
+# ============================================================================
+
+set sdc_mode shift
+source [file join [file dirname [file normalize [info script]]] common.sdc]

@@ -1,0 +1,90 @@
+# ============================================================================
+# backend.mk : luma_mc physical flow from clock tree to GDS
+# ============================================================================
+# Included by the top Makefile after flow/flow.mk, whose FLOW_BUILD,
+# PLACE_ODB and run_openroad it uses. Each stage also reports both modes
+# in sessions of their own (flow/stage_report.tcl).
+
+CTS_DIR       := $(FLOW_BUILD)/cts
+ROUTE_DIR     := $(FLOW_BUILD)/route
+FINAL_DIR     := $(FLOW_BUILD)/final
+
+CTS_ODB       := $(CTS_DIR)/4_cts.odb
+GRT_ODB       := $(ROUTE_DIR)/5_1_grt.odb
+ROUTE_ODB     := $(ROUTE_DIR)/5_2_route.odb
+FINAL_ODB     := $(FINAL_DIR)/6_final.odb
+FINAL_DEF     := $(FINAL_DIR)/6_final.def
+FINAL_GDS     := $(FINAL_DIR)/6_final.gds
+
+BACKEND_TCL   := $(FLOW_COMMON) flow/backend.tcl
+STAGE_REPORT  := flow/stage_report.tcl scripts/clock_report.tcl
+
+ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach m,fakeram_256x64 fakeram7_256x34 fakeregfile_64x64 fakeregfile_32x46,$(ASAP7_DIR)/lef/$(m).lef)
+ASAP7_GDS     := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Reports of one stage in both modes: stage database, parasitics source
+define stage_reports
+	$(call run_openroad,flow/stage_report.tcl,$(dir $(1))report/$(basename $(notdir $(1)))_func.log,STAGE_ODB=$(1) PARASITICS=$(2) REPORT_MODE=func)
+	$(call run_openroad,flow/stage_report.tcl,$(dir $(1))report/$(basename $(notdir $(1)))_shift.log,STAGE_ODB=$(1) PARASITICS=$(2) REPORT_MODE=shift)
+endef
+
+.PHONY: cts route_global route finish gds final backend_clean
+
+cts: $(CTS_ODB)
+route_global: $(GRT_ODB)
+route: $(ROUTE_ODB)
+finish: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+final: $(FINAL_ODB) $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, finish
+# ----------------------------------------------------------------------------
+
+$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl $(BACKEND_TCL) $(FLOW_SDC) $(STAGE_REPORT)
+	$(call run_openroad,flow/cts.tcl,$(CTS_DIR)/4_cts.log)
+	$(call stage_reports,$@,placement)
+
+$(GRT_ODB): $(CTS_ODB) flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC) $(STAGE_REPORT)
+	$(call run_openroad,flow/route_global.tcl,$(ROUTE_DIR)/5_1_grt.log)
+	$(call stage_reports,$@,global_routing)
+
+$(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(BACKEND_TCL)
+	$(call run_openroad,flow/route.tcl,$(ROUTE_DIR)/5_2_route.log)
+
+$(FINAL_ODB): $(ROUTE_ODB) flow/finish.tcl $(BACKEND_TCL) $(FLOW_SDC) $(STAGE_REPORT)
+	$(call run_openroad,flow/finish.tcl,$(FINAL_DIR)/6_final.log)
+	$(call stage_reports,$@,extraction)
+
+$(FINAL_DEF): $(FINAL_ODB)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The platform's def2stream merge with the platform's layer map. The
+# technology file lists the LEFs relative to the DEF's folder, as KLayout
+# reads them; the memories have no layout and stay empty instances.
+$(FINAL_GDS): $(FINAL_DEF) $(ASAP7_LEFS) $(ASAP7_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(FINAL_DIR)/klayout.lyt \
+		--lef-files $(ASAP7_LEFS) \
+		--reference-dir $(FINAL_DIR)
+	set -o pipefail; SECONDS=0; GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+		-rd design_name=luma_mc \
+		-rd in_def=$(FINAL_DEF) \
+		-rd in_files="$(ASAP7_GDS)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(FINAL_DIR)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/6_gds.log; \
+	status=$$?; echo "elapsed $$SECONDS s" | tee -a $(FINAL_DIR)/6_gds.log; exit $$status
+	! grep -q "has no matching GDS/OAS cell\|Found orphan cell" $(FINAL_DIR)/6_gds.log
+
+backend_clean:
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)

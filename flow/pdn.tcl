@@ -1,0 +1,99 @@
+# ============================================================================
+# pdn.tcl : tap cells and power grid
+# ============================================================================
+
+source flow/common.tcl
+load_stage $build_dir/floorplan/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Tap cells
+# ----------------------------------------------------------------------------
+
+# Rows stop 2 um from every memory, which keeps the memory pins reachable;
+# the 18 um slots then hold rows of 14 um with a tap at each end.
+set halo 2.0
+tapcell \
+    -distance         25 \
+    -tapcell_master   TAPCELL_ASAP7_75t_L \
+    -endcap_master    TAPCELL_ASAP7_75t_L \
+    -halo_width_x     $halo \
+    -halo_width_y     $halo
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal), and a
+# mesh on M8 and M9 whose M9 straps are the block's supply pins. M6 and M8
+# are both horizontal, so sparse M7 straps under the M9 straps join them;
+# the rest of M7 carries signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.528
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays break the V6 and V7 spacing (45 nm) and the V8 rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Memory grids
+# ----------------------------------------------------------------------------
+
+# The memories carry their supply on horizontal M4 rails. Dense M5 straps
+# cross them and join the core grid's M6.
+set memory_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memory_cells [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name memory -macro -cells [lsort -unique $memory_cells] \
+    -voltage_domains CORE -halo [list $halo $halo $halo $halo] -grid_over_boundary
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every instance on both supplies, and each supply one connected grid
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "pdn: $unconnected supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $build_dir/floorplan/2_2_pdn.odb

@@ -1,0 +1,56 @@
+# ============================================================================
+# route_global.tcl : global route, repair on its parasitics
+# ============================================================================
+
+source flow/common.tcl
+source flow/backend.tcl
+load_built_stage $build_dir/cts/4_cts.odb flow placement
+
+set report_dir $build_dir/route/report
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Layers and adjustments are the flow's (flow/common.tcl): signals on M2 to
+# M7, clocks on M4 to M7. A route with overflow stops the stage.
+pin_access
+global_route \
+    -congestion_iterations    50 \
+    -congestion_report_file   $report_dir/congestion.rpt \
+    -verbose
+estimate_parasitics -global_routing
+report_stage_slack "grt before" $report_dir/slack_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+set_dont_use $::env(FLOW_DONT_USE)
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10.0 -setup_margin 0.0 -max_buffer_percent 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage_slack "grt" $report_dir/slack.txt
+report_worst_paths $report_dir
+set channel [open $report_dir/memory_offsets.txt w]
+memory_clock_offsets $channel
+close $channel
+puts [exec cat $report_dir/memory_offsets.txt]
+
+save_stage $build_dir/route/5_1_grt.odb

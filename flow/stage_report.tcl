@@ -1,0 +1,28 @@
+# ============================================================================
+# stage_report.tcl : slack of one stage in one sign-off mode
+# ============================================================================
+# STAGE_ODB names the database, REPORT_MODE the mode (func, shift) and
+# PARASITICS their source (placement, global_routing, extraction).
+
+source flow/common.tcl
+source flow/backend.tcl
+
+set odb        $::env(STAGE_ODB)
+set mode       $::env(REPORT_MODE)
+set parasitics $::env(PARASITICS)
+set stage      [file rootname [file tail $odb]]
+set report_dir [file dirname $odb]/report
+file mkdir $report_dir
+
+load_built_stage $odb $mode $parasitics $report_dir/${stage}.spef
+report_stage_slack "$stage $mode" $report_dir/${stage}_slack_$mode.txt
+
+if {$mode eq "func"} {
+    report_clock_tree $report_dir/${stage}_clock_tree.txt
+    set channel [open $report_dir/${stage}_memory_offsets.txt w]
+    memory_clock_offsets $channel
+    close $channel
+    puts [exec cat $report_dir/${stage}_memory_offsets.txt]
+    set ::env(CLOCK_REPORT) $report_dir/${stage}_clock_report.txt
+    source scripts/clock_report.tcl
+}
