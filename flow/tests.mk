@@ -1,0 +1,88 @@
+# ============================================================================
+# tests.mk : scan flush and four-state reset simulations
+# ============================================================================
+# Included by the top Makefile after flow.mk. Both simulations run in
+# Icarus. SCAN_NETLIST and XPROP_RTL may name other inputs, so that a
+# copy with a known fault can be run through the same recipe.
+
+IVERILOG      ?= iverilog
+VVP           ?= vvp
+SIM_TIMEOUT   ?= 600
+
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_SEQ_MODEL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
+                      asap7sc7p5t_AO_RVT_TT_201020.v \
+                      asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                      asap7sc7p5t_OA_RVT_TT_201020.v \
+                      asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                      empty.v) $(CELL_SEQ_MODEL)
+MACRO_MODELS   := $(sort $(wildcard tb/models/*.v))
+
+SCAN_DIR      ?= build/scantest
+SCAN_NETLIST  ?= $(FLOW_BUILD)/place/3_3_place.v
+SCAN_CHAINS   ?= 9
+SCAN_BENCH    := tests/scan/scan_flush_tb.sv
+
+XPROP_DIR     ?= build/xprop
+XPROP_RTL     ?= $(FLOW_RTL)
+XPROP_BENCH   := tests/xprop/xprop_tb.sv
+
+.PHONY: scan-flush xprop
+
+# The kit's sequential models carry a specify form that Icarus does not
+# support; it reports it once a model and compiles on.
+compile_fail = grep -v 'sorry: ifnone with an edge-sensitive path' $(1); echo "$@: FAIL: compilation, see $(1)"; exit 1
+
+# A missing tool or input stops the target before it runs.
+define require
+	@for tool in $(1); do \
+	    command -v $$tool >/dev/null || { echo "$@: FAIL: $$tool not found on PATH"; exit 1; }; \
+	done
+	@for file in $(2); do \
+	    test -s $$file || { echo "$@: FAIL: missing input $$file"; exit 1; }; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
+# Scan flush on the placed netlist
+# ----------------------------------------------------------------------------
+
+# The kit ships models for the RVT cells only; the LVT and SLVT cells
+# behave alike, so the run builds their models from the RVT ones by name,
+# without a second copy of the user primitives.
+scan-flush: $(PLACE_ODB) $(SCAN_BENCH) scripts/scan_chains.py
+	$(call require,$(PYTHON) $(IVERILOG) $(VVP) timeout,$(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS))
+	mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	set -o pipefail; $(PYTHON) scripts/scan_chains.py $(SCAN_DIR)/netlist.v --chains $(SCAN_CHAINS) \
+	    --header $(SCAN_DIR)/chains.svh | tee $(SCAN_DIR)/chains.txt
+	{ cat $(CELL_MODELS); \
+	  for vt in L SL; do \
+	      cat $(CELL_MODELS) | sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
+	  done; } > $(SCAN_DIR)/cells.v
+	set -o pipefail; SECONDS=0; \
+	$(IVERILOG) -g2012 -s scan_flush_tb -I $(SCAN_DIR) -o $(SCAN_DIR)/scan_flush.vvp \
+	    $(SCAN_BENCH) $(SCAN_DIR)/netlist.v $(MACRO_MODELS) $(SCAN_DIR)/cells.v > $(SCAN_DIR)/compile.log 2>&1 \
+	    || { $(call compile_fail,$(SCAN_DIR)/compile.log); }; \
+	timeout $(SIM_TIMEOUT) $(VVP) -n $(SCAN_DIR)/scan_flush.vvp 2>&1 | tee $(SCAN_DIR)/scan_flush.log; \
+	status=$$?; echo "elapsed $$SECONDS s" | tee -a $(SCAN_DIR)/scan_flush.log; \
+	test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/scan_flush.log \
+	    || { echo "scan-flush: FAIL (status $$status), see $(SCAN_DIR)/scan_flush.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# ----------------------------------------------------------------------------
+
+xprop: $(XPROP_RTL) $(XPROP_BENCH)
+	$(call require,$(IVERILOG) $(VVP) timeout,$(XPROP_RTL) $(MACRO_MODELS) $(CELL_SEQ_MODEL))
+	mkdir -p $(XPROP_DIR)
+	set -o pipefail; SECONDS=0; \
+	$(IVERILOG) -g2012 -s xprop_tb -o $(XPROP_DIR)/xprop.vvp \
+	    $(XPROP_BENCH) $(XPROP_RTL) $(MACRO_MODELS) $(CELL_SEQ_MODEL) > $(XPROP_DIR)/compile.log 2>&1 \
+	    || { $(call compile_fail,$(XPROP_DIR)/compile.log); }; \
+	timeout $(SIM_TIMEOUT) $(VVP) -n $(XPROP_DIR)/xprop.vvp > $(XPROP_DIR)/xprop.log 2>&1; \
+	status=$$?; echo "elapsed $$SECONDS s" >> $(XPROP_DIR)/xprop.log; \
+	grep '^xprop:\|^XPROP\|^elapsed' $(XPROP_DIR)/xprop.log | head -40; \
+	test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log && ! grep -q '^ERROR' $(XPROP_DIR)/xprop.log \
+	    || { echo "xprop: FAIL (status $$status), see $(XPROP_DIR)/xprop.log"; exit 1; }
