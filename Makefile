@@ -27,15 +27,18 @@ bench:
 
 test: model-test bench
 
--include model/model.mk
+include model/model.mk
 include flow/flow.mk
+-include flow/backend.mk
+include flow/check.mk
+include flow/tests.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 early: $(PLACE_ODB)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/luma_mc/early
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)

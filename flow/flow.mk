@@ -2,7 +2,9 @@
 # flow.mk : luma_mc physical flow from synthesis to placement
 # ============================================================================
 # Included by the top Makefile. FLOW_BUILD selects the build folder and
-# FLOW_RTL the sources, so that a scratch run can use other ones.
+# FLOW_RTL the sources, so that a scratch run can use other ones. A stage
+# is redone when its inputs' content changes, not their dates: the checkout
+# is new in every session while the build folder is kept.
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    ?= build/luma_mc
@@ -24,6 +26,29 @@ PLACE_REPORT  := $(PLACE_DIR)/report/done
 
 FLOW_SDC      := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON   := flow/common.tcl
+
+# The stages read the functional constraints (apply_settings), the reports
+# both modes.
+STAGE_SDC     := constraints/func.sdc constraints/common.sdc
+
+# $(call content_stamp,stage,input files,settings) rewrites the stage's
+# stamp when the sha256 of its inputs and settings changes, and gives its
+# name. A stage depends on its stamp and on the previous stage's database,
+# whose date is kept with the build folder. The stamps are made when the
+# makefile is read, so that make -n plans from them too.
+STAMP_DIR     := $(FLOW_BUILD)/stamps
+
+content_stamp = $(strip $(shell sh scripts/content_stamp.sh $(STAMP_DIR)/$(1).sha256 '$(3)' $(2)) \
+	$(if $(filter 0,$(.SHELLSTATUS)),,$(error content stamp of stage $(1) failed)))
+
+SYNTH_STAMP     := $(call content_stamp,synth,$(FLOW_RTL) design.json flow/config.mk flow/synth.tcl,$(FLOW_HOME) $(FLOW_DONT_USE))
+FLOORPLAN_STAMP := $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
+PDN_STAMP       := $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
+GPL_STAMP       := $(call content_stamp,place_global,flow/place_global.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
+SCAN_STAMP      := $(call content_stamp,scan,flow/scan_stitch.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
+PLACE_STAMP     := $(call content_stamp,place,flow/place_repair.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
+REPORT_STAMP    := $(call content_stamp,place_report,flow/place_report.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	scripts/utilization.tcl scripts/slvt_share.tcl scripts/cell_count.tcl scripts/layout_image.tcl,$(FLOW_DONT_USE))
 
 # Each stage runs with a fixed thread count and keeps its log beside its
 # database; the log ends with the stage's run time. The third argument adds
@@ -59,7 +84,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(abspath $(SYNTH_DIR))/report \
 	OBJECTS_DIR=$(abspath $(SYNTH_DIR))/objects
 
-$(SYNTH_V): $(FLOW_RTL) flow/config.mk flow/synth.tcl
+$(SYNTH_V): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/1_1_yosys_canonicalize.rtlil $(SYNTH_DIR)/1_2_yosys.v
 	SECONDS=0; $(ORFS_SYNTH) $(abspath $(SYNTH_DIR))/1_2_yosys.v && \
@@ -71,22 +96,22 @@ $(SYNTH_V): $(FLOW_RTL) flow/config.mk flow/synth.tcl
 # Floorplan, power grid, placement
 # ----------------------------------------------------------------------------
 
-$(FLOORPLAN_ODB): $(SYNTH_V) flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOORPLAN_ODB): $(SYNTH_V) $(FLOORPLAN_STAMP)
 	$(call run_openroad,flow/floorplan.tcl,$(FLOORPLAN_DIR)/2_1_floorplan.log)
 
-$(PDN_ODB): $(FLOORPLAN_ODB) flow/pdn.tcl $(FLOW_COMMON)
+$(PDN_ODB): $(FLOORPLAN_ODB) $(PDN_STAMP)
 	$(call run_openroad,flow/pdn.tcl,$(FLOORPLAN_DIR)/2_2_pdn.log)
 
-$(GPL_ODB): $(PDN_ODB) flow/place_global.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(GPL_ODB): $(PDN_ODB) $(GPL_STAMP)
 	$(call run_openroad,flow/place_global.tcl,$(PLACE_DIR)/3_1_global.log)
 
-$(SCAN_ODB): $(GPL_ODB) flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(SCAN_ODB): $(GPL_ODB) $(SCAN_STAMP)
 	$(call run_openroad,flow/scan_stitch.tcl,$(PLACE_DIR)/3_2_scan.log)
 
-$(PLACE_ODB): $(SCAN_ODB) flow/place_repair.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(PLACE_ODB): $(SCAN_ODB) $(PLACE_STAMP)
 	$(call run_openroad,flow/place_repair.tcl,$(PLACE_DIR)/3_3_place.log)
 
-$(PLACE_REPORT): $(PLACE_ODB) flow/place_report.tcl scripts/utilization.tcl scripts/slvt_share.tcl scripts/cell_count.tcl scripts/layout_image.tcl
+$(PLACE_REPORT): $(PLACE_ODB) $(REPORT_STAMP)
 	mkdir -p $(dir $@)
 	$(call run_openroad,flow/place_report.tcl,$(PLACE_DIR)/report/3_3_report_func.log,REPORT_MODE=func)
 	$(call run_openroad,flow/place_report.tcl,$(PLACE_DIR)/report/3_3_report_shift.log,REPORT_MODE=shift)
