@@ -47,10 +47,11 @@ foreach inst [$block getInsts] {
 }
 
 # Scan adds the difference of SDFHx1 (1.35 um) over DFFHQNx1 (1.08 um) on
-# every flip-flop. Repair, the clock tree, hold buffers and taps add 20 to
-# 40% more; 35% is the planning figure until the trial placement measures it.
+# every flip-flop. Repair, the clock tree, hold buffers and taps then added
+# 11% on the first full pass (run r04, global route: 9,718 um2 of cells and
+# taps over 8,749 um2 synthesized with scan); 12% is planned.
 set scan_area   [expr {$flop_count * (1.35 - 1.08) * $row_height}]
-set growth      1.35
+set growth      1.12
 set utilization 0.52
 set routed_area [expr {($cell_area + $scan_area) * $growth}]
 set core_need   [expr {($routed_area + $macro_area) / $utilization}]
