@@ -2,19 +2,25 @@
 # backend.mk : luma_mc physical flow from clock tree to GDS
 # ============================================================================
 # Included by the top Makefile after flow/flow.mk, whose FLOW_BUILD,
-# PLACE_ODB and run_openroad it uses. Each stage also reports both modes
-# in sessions of their own (flow/stage_report.tcl).
+# PLACE_ODB and run_openroad it uses. The reports of a stage in both modes
+# run in sessions of their own (flow/stage_report.tcl), apart from the
+# stage, on fewer threads.
 
 CTS_DIR       := $(FLOW_BUILD)/cts
 ROUTE_DIR     := $(FLOW_BUILD)/route
 FINAL_DIR     := $(FLOW_BUILD)/final
 
+TREE_ODB      := $(CTS_DIR)/4_1_tree.odb
 CTS_ODB       := $(CTS_DIR)/4_cts.odb
 GRT_ODB       := $(ROUTE_DIR)/5_1_grt.odb
 ROUTE_ODB     := $(ROUTE_DIR)/5_2_route.odb
 FINAL_ODB     := $(FINAL_DIR)/6_final.odb
 FINAL_DEF     := $(FINAL_DIR)/6_final.def
 FINAL_GDS     := $(FINAL_DIR)/6_final.gds
+
+CTS_REPORT    := $(CTS_DIR)/report/done
+GRT_REPORT    := $(ROUTE_DIR)/report/done
+FINAL_REPORT  := $(FINAL_DIR)/report/done
 
 BACKEND_TCL   := $(FLOW_COMMON) flow/backend.tcl
 STAGE_REPORT  := flow/stage_report.tcl scripts/clock_report.tcl
@@ -31,7 +37,7 @@ define stage_reports
 	$(call run_openroad,flow/stage_report.tcl,$(dir $(1))report/$(basename $(notdir $(1)))_shift.log,STAGE_ODB=$(1) PARASITICS=$(2) REPORT_MODE=shift)
 endef
 
-.PHONY: cts route_global route finish gds final backend_clean
+.PHONY: cts route_global route finish gds final backend_reports backend_clean
 
 cts: $(CTS_ODB)
 route_global: $(GRT_ODB)
@@ -39,25 +45,26 @@ route: $(ROUTE_ODB)
 finish: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 final: $(FINAL_ODB) $(FINAL_GDS)
+backend_reports: $(CTS_REPORT) $(GRT_REPORT) $(FINAL_REPORT)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing, finish
 # ----------------------------------------------------------------------------
 
-$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl $(BACKEND_TCL) $(FLOW_SDC) $(STAGE_REPORT)
-	$(call run_openroad,flow/cts.tcl,$(CTS_DIR)/4_cts.log)
-	$(call stage_reports,$@,placement)
+$(TREE_ODB): $(PLACE_ODB) flow/cts.tcl $(BACKEND_TCL) $(FLOW_SDC)
+	$(call run_openroad,flow/cts.tcl,$(CTS_DIR)/4_1_tree.log)
 
-$(GRT_ODB): $(CTS_ODB) flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC) $(STAGE_REPORT)
+$(CTS_ODB): $(TREE_ODB) flow/cts_repair.tcl $(BACKEND_TCL) $(FLOW_SDC)
+	$(call run_openroad,flow/cts_repair.tcl,$(CTS_DIR)/4_cts.log)
+
+$(GRT_ODB): $(CTS_ODB) flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC)
 	$(call run_openroad,flow/route_global.tcl,$(ROUTE_DIR)/5_1_grt.log)
-	$(call stage_reports,$@,global_routing)
 
 $(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(BACKEND_TCL)
 	$(call run_openroad,flow/route.tcl,$(ROUTE_DIR)/5_2_route.log)
 
-$(FINAL_ODB): $(ROUTE_ODB) flow/finish.tcl $(BACKEND_TCL) $(FLOW_SDC) $(STAGE_REPORT)
+$(FINAL_ODB): $(ROUTE_ODB) flow/finish.tcl $(BACKEND_TCL)
 	$(call run_openroad,flow/finish.tcl,$(FINAL_DIR)/6_final.log)
-	$(call stage_reports,$@,extraction)
 
 $(FINAL_DEF): $(FINAL_ODB)
 
@@ -85,6 +92,24 @@ $(FINAL_GDS): $(FINAL_DEF) $(ASAP7_LEFS) $(ASAP7_GDS)
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/6_gds.log; \
 	status=$$?; echo "elapsed $$SECONDS s" | tee -a $(FINAL_DIR)/6_gds.log; exit $$status
 	! grep -q "has no matching GDS/OAS cell\|Found orphan cell" $(FINAL_DIR)/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+$(CTS_REPORT) $(GRT_REPORT) $(FINAL_REPORT): FLOW_THREADS := 4
+
+$(CTS_REPORT): $(CTS_ODB) $(STAGE_REPORT) $(BACKEND_TCL) $(FLOW_SDC)
+	$(call stage_reports,$(CTS_ODB),placement)
+	touch $@
+
+$(GRT_REPORT): $(GRT_ODB) $(STAGE_REPORT) $(BACKEND_TCL) $(FLOW_SDC)
+	$(call stage_reports,$(GRT_ODB),global_routing)
+	touch $@
+
+$(FINAL_REPORT): $(FINAL_ODB) $(STAGE_REPORT) $(BACKEND_TCL) $(FLOW_SDC)
+	$(call stage_reports,$(FINAL_ODB),extraction)
+	touch $@
 
 backend_clean:
 	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)

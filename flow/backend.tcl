@@ -168,21 +168,23 @@ proc report_stage_slack {label path} {
 }
 
 proc report_clock_tree {path} {
-    set channel [open $path w]
-    close $channel
+    file delete $path
     foreach corner {slow fast} {
-        report_clock_latency -clocks [get_clocks {clk cfg_clk}] -scenes $corner -digits 1 >> $path
-        report_clock_skew -setup -clocks [get_clocks {clk cfg_clk}] -scenes $corner -digits 1 >> $path
-        report_clock_skew -hold  -clocks [get_clocks {clk cfg_clk}] -scenes $corner -digits 1 >> $path
+        set channel [open $path a]
+        puts $channel "corner $corner"
+        close $channel
+        report_clock_latency -scenes $corner -digits 1 >> $path
+        report_clock_skew -setup -scenes $corner -digits 1 >> $path
+        report_clock_skew -hold  -scenes $corner -digits 1 >> $path
     }
     puts [exec cat $path]
 }
 
-proc report_worst_paths {directory} {
+proc report_worst_paths {prefix} {
     report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-        -fields {slew cap input_pins fanout} -digits 1 > $directory/setup_paths.txt
+        -fields {slew cap input_pins fanout} -digits 1 > ${prefix}setup_paths.txt
     report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-        -fields {slew cap input_pins fanout} -digits 1 > $directory/hold_paths_fast.txt
+        -fields {slew cap input_pins fanout} -digits 1 > ${prefix}hold_paths_fast.txt
     report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 \
-        -digits 1 > $directory/hold_paths_slow.txt
+        -digits 1 > ${prefix}hold_paths_slow.txt
 }

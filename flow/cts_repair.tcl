@@ -37,7 +37,7 @@ foreach iterm $memory_iterms {
 
 # Memory clock pins face each other across the slots of the field and at
 # the east register files: pins less than group_gap apart along x, on the
-# same side of the die's middle, form one group with its own driver.
+# same side of the die's middle, form one group with its own chain.
 set die     [$block getDieArea]
 set middle  [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set located {}
@@ -127,9 +127,6 @@ proc nearest_tap {group latest} {
             set best $tap
             set best_distance $distance
         }
-    }
-    if {$best eq ""} {
-        error "cts: no clock tap arrives before $latest ps at the fast corner"
     }
     return $best
 }
@@ -282,6 +279,9 @@ set counts {}
 set steps {}
 foreach group $groups {
     set tap [nearest_tap $group [expr {$register_fast - $offset_least - $branch_allowance}]]
+    if {$tap eq ""} {
+        error "cts: no clock tap arrives before the mean register clock less [expr {$offset_least + $branch_allowance}] ps"
+    }
     lappend group_taps $tap
     lappend counts [repeat_count $group $tap]
     lappend steps 12.0
@@ -319,12 +319,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {$offset < $offset_least} {
             if {$count > $least_count} {
                 set count [expr {max($least_count, $count - int(ceil(($offset_least - $offset) / $step)))}]
+                set changed 1
             } else {
+                # Without an earlier tap the group stays, and the plan's
+                # bound below judges it.
                 set latest [expr {[dict get $tap_arrival $tap_name] - ($offset_least - $offset)}]
-                set tap [nearest_tap $group $latest]
-                set count [repeat_count $group $tap]
+                set earlier [nearest_tap $group $latest]
+                if {$earlier ne ""} {
+                    set tap $earlier
+                    set count [repeat_count $group $tap]
+                    set changed 1
+                }
             }
-            set changed 1
         } elseif {$offset - $offset_least > $step} {
             incr count [expr {int(floor(($offset - $offset_least) / $step))}]
             set changed 1
@@ -383,6 +389,6 @@ set channel [open $report_dir/memory_offsets.txt w]
 memory_clock_offsets $channel
 close $channel
 puts [exec cat $report_dir/memory_offsets.txt]
-report_worst_paths $report_dir
+report_worst_paths $report_dir/
 
 save_stage $build_dir/cts/4_cts.odb

@@ -13,10 +13,14 @@ file mkdir $final_dir
 # Fill
 # ----------------------------------------------------------------------------
 
-# Every row gap is filled, down to one site, with plain fill cells of the
-# flip-flops' threshold; the taps stay. Decap cells are left out, since
-# after routing their metal can break spacing to wires.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row gap is filled, down to one site, with plain fill cells of each
+# threshold, whose implant the placer matches to the neighbours; the taps
+# stay. Decap cells are left out, since after routing their metal can
+# break spacing to wires.
+set fill_cells {}
+foreach vt $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 check_placement -verbose
 
@@ -44,8 +48,31 @@ if {$unconnected} {
 # Final views
 # ----------------------------------------------------------------------------
 
+# Fill and tap cells: no Liberty cell and no signal pin; the netlist
+# leaves them out.
+proc physical_only_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock] || [llength [get_lib_cells -quiet */[$master getName]]]} {
+                continue
+            }
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                }
+            }
+            if {!$signal} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+
 # Written before any extraction, which drops the router's patches
 write_db      $final_dir/6_final.odb
 write_def     $final_dir/6_final.def
-write_verilog $final_dir/6_final.v -remove_cells [find_physical_only_masters]
+write_verilog $final_dir/6_final.v -remove_cells [physical_only_masters]
 puts "saved $final_dir/6_final.odb"

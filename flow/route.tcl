@@ -23,8 +23,6 @@ detailed_route \
     -output_drc           $drc_report \
     -output_maze          $report_dir/5_2_maze.log \
     -drc_report_iter_step 10 \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
     -verbose              1
 
 # The router writes one 'violation type' entry for each marker left.

@@ -36,6 +36,12 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10.0 -setup_margin 0.0 -max_buffer_percent 10 -verbose
+
+# Scan inputs carry a hold budget in shift mode only; the flow constraints
+# leave them without one, so their hold is repaired here under shift.
+read_constraints_with_tree shift
+repair_timing -hold -hold_margin 10.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
+read_constraints_with_tree flow
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -47,7 +53,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage_slack "grt" $report_dir/slack.txt
-report_worst_paths $report_dir
+report_worst_paths $report_dir/
 set channel [open $report_dir/memory_offsets.txt w]
 memory_clock_offsets $channel
 close $channel

@@ -16,6 +16,7 @@ file mkdir $report_dir
 
 load_built_stage $odb $mode $parasitics $report_dir/${stage}.spef
 report_stage_slack "$stage $mode" $report_dir/${stage}_slack_$mode.txt
+report_worst_paths $report_dir/${stage}_${mode}_
 
 if {$mode eq "func"} {
     report_clock_tree $report_dir/${stage}_clock_tree.txt
