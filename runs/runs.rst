@@ -26,3 +26,71 @@ r04    ce91939  global route  +1.8       0           +5.9        0         --   
 
 2. Records
 ==========
+
+2.1 r01, first synthesis of the full RTL
+----------------------------------------
+
+ORFS synthesis at WC with LVT, RVT and SLVT, no adder map and -noabc
+took 97 s. The netlist has 59,755 standard cells (55,381 logic cells
+without buffers and ties), 11,229 flip-flops, 65 clock gates and the 16
+macros. The plan's estimate of 50,000 cells is corrected to 60,000; no
+logic was added or removed. The largest flip-flop groups are the
+command queue (1,008), the strip generator (1,005), the check step
+(720), the record queue and record sets (544 each) and the capture
+registers (648).
+
+2.2 r02, trial placement
+------------------------
+
+The die came from the synthesized area with a planned growth of 35%:
+278.64 x 139.32 um. Global placement with timing repair at both corners
+and scan stitched by location gave::
+
+   func   slow  max  worst       21.6 ps  total          0.0 ps
+   func   fast  min  worst      -11.7 ps  total       -558.0 ps
+   utilization_pct         44.60
+   slvt_share_pct           4.17   (limit 28)
+
+The worst setup paths start at the first-reference buffer read
+(u_fref_0 to u_comb.sum[35], +21.6 ps), the weight register
+(u_comb.ctrl_weight[0] to u_comb.half_low[25], +22.3 ps) and a sequencer
+counter (u_seq.u_issue.unclaimed[3], +23.9 ps). The hold misses are all
+on memory inputs before the early memory clock branch exists. The global
+route estimate showed no overflow (M2 27.1%, M3 24.0%).
+
+2.3 r03 and r04, clock tree and global route
+--------------------------------------------
+
+The memories' clock pins were taken off the tree and hung on eight early
+branches. Before repair the tree gave -86.9 ps of setup and -60.6 ps of
+hold at SS; repair added 4,715 hold buffers and 21 setup buffers, for
++4.2 ps setup and +9.5 ps hold at FF. At global route (no overflow,
+usage 14.5%) repair added 186 hold and 37 setup buffers:
+
+=================  ============  ============
+figure             SS            FF
+=================  ============  ============
+setup WNS          +1.8 ps       +222 ps
+hold WNS           +23.1 ps      +5.9 ps
+register clock     mean 356 ps,  mean 216 ps,
+                   spread 87 ps  spread 64 ps
+memory offset      78.5-98.7 ps  50.0-63.7 ps
+=================  ============  ============
+
+Most hold buffers sit on scan hops (QN to SI) between gated and ungated
+subtrees, whose arrivals differ by 60 to 85 ps. One shift-mode hold miss
+remained, scan_in[2] to u_resid_skid.skid_data[29]/SI at -15.9 ps,
+because the flow constraints carry no hold budget on scan inputs; the
+global-route stage now repairs scan input hold under the shift
+constraints.
+
+Cell and tap area grew 11% from synthesis with scan (8,749 um2) to
+global route (9,718 um2), against 35% planned, so the placed
+utilization was 44.6%. The floorplan now plans 12%.
+
+2.4 r05, placement on the re-derived die
+----------------------------------------
+
+Die 263.52 x 131.76 um (core 261.36 x 129.60 um, middle channel
+45.6 um). Placed utilization 49.27%, setup +19.7 ps at SS, hold -11.7 ps
+at FF before the tree. check_floorplan passes every check.
