@@ -46,3 +46,24 @@ scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through lmc_rst_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "scan_en bypasses both reset synchronizers in shift mode so that the chains hold their data"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_request", "u_regs.core_ack"]
+reason = "four-phase register-port handshake, one lmc_sync in each direction"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.port_we", "u_regs.port_addr", "u_regs.port_wdata"]
+reason = "held by the four-phase protocol from cfg_req until cfg_ack; read in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+reason = "loaded in clk before core_ack rises; captured in cfg_clk only at the edge where the synchronized acknowledge is first seen"
