@@ -13,7 +13,8 @@ luma_mc design review
 The plan was reviewed against the Requirements before design work began.
 Each finding is a concrete case worked through the plan that fails. The
 plan and the interface document carry every fix listed here. The result
-column is filled in as the covering test or run passes.
+column gives the outcome of the covering tests and runs at the commit that
+the README names; section 3 gives the figures.
 
 Findings R1 to R11 are the serious faults of the design review of the
 plan, given in the following table.
@@ -21,40 +22,40 @@ plan, given in the following table.
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
 =====  ==============================================  ========  ================================================  ===============================  ============
-R1     A miss starts a fill into the half that the     serious   Start conditions are checked when the prologue    tile_protocol.m,                 not run yet
+R1     A miss starts a fill into the half that the     serious   Start conditions are checked when the prologue    tile_protocol.m,                 pass
        next strip's prologue reads during the                    is read, a reserved half is never filled, and a   seq_pipeline.m, test=fills
        previous strip, so two output rows are wrong.             strip whose half is not READY reads its own
                                                                  prologue (plan 3.3, 4.2).
-R2     Waiting for the first-reference rows to be      serious   A second-list strip starts once its first-list    test=workload
+R2     Waiting for the first-reference rows to be      serious   A second-list strip starts once its first-list    test=workload                    pass
        written before a second-list strip starts                 strip has been issued; the fixed pipeline         (FIGURE mb_cycles),
        makes a macroblock take 208 cycles.                       writes each row at least Hp + 1 cycles ahead      assertion in lmc_comb
                                                                  (plan 4.2).
-R3     Sizing by cell count could pick 3 columns per   serious   N = 4, the only width that fills a 4-pixel beat   cell count at first synthesis
+R3     Sizing by cell count could pick 3 columns per   serious   N = 4, the only width that fills a 4-pixel beat   cell count at first synthesis    pass
        strip, which takes 252 cycles a macroblock                and meets 170 cycles (plan 4.1).                  and trial placement,
        and no longer fills a 4-pixel beat.                                                                         test=workload
-R4     A clock gate whose enable stays low during      serious   Every gate is also enabled by its domain's        four-state reset simulation,
+R4     A clock gate whose enable stays low during      serious   Every gate is also enabled by its domain's        four-state reset simulation,     pass
        reset keeps a counter or tag-busy bit at its              synchronized reset; valid bits and strip          test=reset_core, test=reset_cfg
        old value after reset.                                    indices are on ungated clocks (plan 7.4).
-R5     A register-port reset cuts a write that the     serious   The interface states each outcome: a write        test=regs, test=reset_core,
+R5     A register-port reset cuts a write that the     serious   The interface states each outcome: a write        test=regs, test=reset_core,      pass
        core has done before cfg_ack, and a request               takes effect once the clk domain sees it, a held  test=reset_cfg
        held across a core reset had no stated                    request is served after the reset, the read-data
        outcome.                                                  register is not reset (interface 7).
-R6     A core reset after 20 of 64 residual beats      serious   The command, fetch and residual partners are      test=reset_core
+R6     A core reset after 20 of 64 residual beats      serious   The command, fetch and residual partners are      test=reset_core                  pass
        leaves the source's remaining beats to be                 reset with rst_n (plan 7.2, interface 7.1).
        taken as the next macroblock's.
-R7     A port takes a transfer at the first edge of a  serious   Each ready, outgoing valid and cfg_ack is gated   test=reset_core, test=reset_cfg
+R7     A port takes a transfer at the first edge of a  serious   Each ready, outgoing valid and cfg_ack is gated   test=reset_core, test=reset_cfg  pass
        reset, while its registered ready is still                by its domain's raw reset (interface 1).          (assertion that no handshake
        high.                                                                                                       completes in reset)
-R8     A memory clock 50 ps early at the slow corner   serious   The early memory branch is designed at the fast   sign-off hold at the fast
+R8     A memory clock 50 ps early at the slow corner   serious   The early memory branch is designed at the fast   sign-off hold at the fast        partial
        is about 28 ps early at the fast corner, which            corner, at least 45 ps there, and every memory    corner, by memory input class
        fails the macros' 50 ps hold.                             input comes from a register (plan 7.1, 5.2).
-R9     The two macro rows set the outline, and scan    serious   The die is sized from the routed cell area and    utilization script on the
+R9     The two macro rows set the outline, and scan    serious   The die is sized from the routed cell area and    utilization script on the        open
        and repair cells push a core sized at                     52% is judged on the routed database (plan 8).    routed database
        synthesis to 57 to 62% utilization.
-R10    Moving the residual port registers in           serious   The registers stay where both pin positions meet  revision B sign-off with the
+R10    Moving the residual port registers in           serious   The registers stay where both pin positions meet  revision B sign-off with the     not built
        revision B breaks the frozen clock tree's                 the 295 ps budget; the ECO moves the pins and     frozen clock tree check,
        slew and skew.                                            buffers the 38 nets (plan 9).                     list of touched instances
-R11    Both lists of a pair in one tile cache never    serious   Each list has its own tile cache, and a picture   test=lists, test=workload
+R11    Both lists of a pair in one tile cache never    serious   Each list has its own tile cache, and a picture   test=lists, test=workload        pass
        alternate, so a macroblock takes 184 cycles.              used by both lists is loaded into both (plan
                                                                  3.1).
 =====  ==============================================  ========  ================================================  ===============================  ============
@@ -65,19 +66,19 @@ following table.
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix or reason for none                            covered by                       result
 =====  ==============================================  ========  ================================================  ===============================  ============
-M1     Clamping stored pixels at the right edge drops  minor     The clamp acts on full-resolution columns after   test=edges
+M1     Clamping stored pixels at the right edge drops  minor     The clamp acts on full-resolution columns after   test=edges                       pass
        the residual of column W-1, which is a                    the upsampler, which has its own rule for a
        dropped pixel.                                            missing neighbour (plan 2.2, 2.3).
-M2     An erroneous command that drops its residual    minor     Residuals are accounted by macroblock, and the    test=resid
+M2     An erroneous command that drops its residual    minor     Residuals are accounted by macroblock, and the    test=resid                       pass
        beats puts the FIFO out of step.                          beats that no partition took are discarded
                                                                  (interface 2.3).
-M3     Fill bandwidth depends on the request size.     minor     A request is one stored line (4 beats) or one     test=fills, test=workload
+M3     Fill bandwidth depends on the request size.     minor     A request is one stored line (4 beats) or one     test=fills, test=workload        pass
                                                                  record row; 16 tags keep 64 beats in flight
                                                                  (plan 3.4).
-M4     Residuals in east-port order make an inverse    minor     No change. The Requirements make the FIFO one     test=shapes, test=resid
+M4     Residuals in east-port order make an inverse    minor     No change. The Requirements make the FIFO one     test=shapes, test=resid          pass
        transform that emits 4x4 blocks buffer a                  macroblock deep; the order is stated in
        macroblock.                                               interface 4.
-M5     The sign-off cell ceiling is not the 50,000     minor     No change. The ceiling is twice the estimate      cell count at first synthesis
+M5     The sign-off cell ceiling is not the 50,000     minor     No change. The ceiling is twice the estimate      cell count at first synthesis    pass
        estimate.                                                 because synthesis settings alone move the count
                                                                  by half; the count is held to about 50,000.
 =====  ==============================================  ========  ================================================  ===============================  ============
@@ -91,21 +92,49 @@ out in full. The cases found are given in the following table.
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
 =====  ==============================================  ========  ================================================  ===============================  ============
-S1     A tile tag survives a picture change, so a      serious   The new-picture command clears the valid bit of   test=lists, tile_protocol.m
+S1     A tile tag survives a picture change, so a      serious   The new-picture command clears the valid bit of   test=lists, tile_protocol.m      pass
        command of the new picture hits a half that               all four tags in the check step; commands
        holds the old picture store's content.                    checked before it keep their reservations
                                                                  (plan 3.3).
-S2     A core reset during a register access can       serious   Once cfg_ack is raised the request is withdrawn   test=regs, test=reset_core
+S2     A core reset during a register access can       serious   Once cfg_ack is raised the request is withdrawn   test=regs, test=reset_core       pass
        acknowledge the next read with the previous               from the clk domain, and no new request is taken
        read's data.                                              until the clk domain's acknowledge has fallen
                                                                  (interface 6.1).
-S3     A half is unprotected between a strip's         serious   The half stays reserved from the check step       test=fills, tile_protocol.m
+S3     A half is unprotected between a strip's         serious   The half stays reserved from the check step       test=fills, tile_protocol.m      pass
        prologue read and its delayed start, so a fill            until the command's last stored row is read
        can overwrite the rows already taken.                     (plan 3.3).
-S4     Rows above and below the picture are restored   serious   Only the horizontal pair is used in rows 0 and    test=edges
+S4     Rows above and below the picture are restored   serious   Only the horizontal pair is used in rows 0 and    test=edges                       pass
        with other neighbours than the edge row that              H-1, so a restored copy of an edge row equals
        they copy, so clamped rows differ from H.264.             the restored edge row (plan 2.2).
-S5     An erroneous command shifts the residual        serious   Every macroblock takes exactly 64 beats; beats    test=resid, seq_pipeline.m
+S5     An erroneous command shifts the residual        serious   Every macroblock takes exactly 64 beats; beats    test=resid, seq_pipeline.m       pass
        stream for every later macroblock.                        that no partition took are discarded at the next
                                                                  header or new-picture command (interface 2.3).
 =====  ==============================================  ========  ================================================  ===============================  ============
+
+3. Results
+==========
+
+The results above come from these runs, each at the commit that the README
+names.
+
+==========================  ===================================================
+run                         result
+==========================  ===================================================
+bench, 11 runs              every output beat equals the reference model;
+                            FIGURE mb_cycles 168; the first-reference order and
+                            latency assertions hold in every run
+tile_protocol.m             no error, liveness proved (3.96 M states, 43 s)
+seq_pipeline.m              no error, liveness proved (388 k states, 144 s)
+four-state reset            no control output unknown after reset (Icarus)
+first synthesis (r01)       55,381 logic cells, N = 4
+trial placement (r02)       59,656 cells, 44.6% utilization
+global route (r04)          memory clock 50.0 to 63.7 ps ahead of the register
+                            mean at FF, 78.5 to 98.7 ps at SS; hold met at both
+                            corners in the flow's own timing
+placement on the final      49.3% utilization placed; 52% is judged on the
+die (r05)                   routed database, which this commit does not have
+==========================  ===================================================
+
+R8 is partial: the flow's timing meets hold at FF, but sign-off has not
+yet timed a routed database. R9 stays open until the routed utilization is
+measured. R10 is a revision B item, and revision B is not built yet.

@@ -33,15 +33,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# Scan inputs carry a hold budget in shift mode only (zero at the mean
+# clock arrival), which the flow constraints lack. It is added here so
+# that hold repair covers the first flip-flop of each chain; a repair
+# under the whole shift constraints would slow functional paths.
+reset_path -hold -from [get_ports scan_in*]
+set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10.0 -setup_margin 0.0 -max_buffer_percent 10 -verbose
-
-# Scan inputs carry a hold budget in shift mode only; the flow constraints
-# leave them without one, so their hold is repaired here under shift.
-read_constraints_with_tree shift
-repair_timing -hold -hold_margin 10.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
-read_constraints_with_tree flow
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
