@@ -37,7 +37,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # clock arrival), which the flow constraints lack. It is added here so
 # that hold repair covers the first flip-flop of each chain; a repair
 # under the whole shift constraints would slow functional paths.
-reset_path -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
 
