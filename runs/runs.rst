@@ -18,10 +18,13 @@ Area is the standard-cell area with taps, without macros.
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
 run    commit   stage         WNS (ps)   TNS (ps)    hold (ps)   overflow  DRC    area (um2)
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
-r01    8df98eb  synthesis     --         --          --          --        --     7,931
+r01    cb53468  synthesis     --         --          --          --        --     7,931
 r02    ce91939  placement     +21.6      0           -11.7       0         --     8,914
 r03    ce91939  clock tree    +4.2       0           +9.5        --        --     --
 r04    ce91939  global route  +1.8       0           +5.9        0         --     9,718
+r05    44bfcba  placement     +19.7      0           -11.7       0         --     8,900
+r06    3b2b5c4  clock tree    +6.3       0           +9.9        --        --     --
+r07    6c28c2f  global route  +3.8       0           +2.9        0         --     9,678
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
 
 2. Records
@@ -94,3 +97,31 @@ utilization was 44.6%. The floorplan now plans 12%.
 Die 263.52 x 131.76 um (core 261.36 x 129.60 um, middle channel
 45.6 um). Placed utilization 49.27%, setup +19.7 ps at SS, hold -11.7 ps
 at FF before the tree. check_floorplan passes every check.
+
+2.5 r06 and r07, clock tree and global route on the re-derived die
+------------------------------------------------------------------
+
+The tree and its repair gave +6.3 ps setup at SS and +9.9 ps hold at FF,
+with 4,490 hold buffers. At global route (no overflow) repair added 17
+setup and 176 hold buffers, and the scan inputs took the shift mode's
+hold budget. A first attempt repaired hold under the whole shift
+constraints and cost -550.5 ps of functional setup, because buffers
+went onto nets that also feed functional paths; that repair was
+replaced by the scan-input budget alone. Excerpts are in
+runs/excerpts/r07_*.txt::
+
+   grt          slow  setup worst       3.8 ps  total         0.0 ps
+   grt          slow  hold  worst      10.7 ps  total         0.0 ps
+   grt          fast  hold  worst       2.9 ps  total         0.0 ps
+   utilization_pct         51.57
+   slvt_share_pct           4.13   (limit 28)
+
+=================  ============  ============
+figure             SS            FF
+=================  ============  ============
+register clock     mean 355 ps,  mean 214 ps,
+                   skew 84 ps    skew 46 ps
+memory offset      79.0-103.3    53.5-62.8
+                   ps            ps
+cfg_clk skew       5.1 ps        --
+=================  ============  ============
