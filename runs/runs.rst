@@ -125,3 +125,36 @@ memory offset      79.0-103.3    53.5-62.8
                    ps            ps
 cfg_clk skew       5.1 ps        --
 =================  ============  ============
+
+2.6 Mutants and coverage
+------------------------
+
+The sign-off command's mutant check passes its bars: of 30 mutants over
+all modules 28 are caught and 1 is proved equal; of 20 in control logic
+18 are caught, 2 proved equal and 1 set aside by rule. Coverage passes
+90% of lines and branches. Mutant 110 (the reset value of a half's read
+guard) survived the first draw and is now caught by test=order, which
+paces macroblocks so that the hit and least-recently-used rules alone
+decide the fills. Four survivors remain, each a listed miss:
+
+=======  ==========================================  ==========================================
+mutant   change                                      why no bench run catches it
+=======  ==========================================  ==========================================
+21       u_seq.u_check.iq_xoff[1] hold input stuck   the register is loaded in the cycle after
+         at 0                                        every decision, so the held value is never
+                                                     read; no port shows it (reasoned and
+                                                     simulated over all 11 runs, not proved)
+24       u_seq.u_issue.m_rd_ref hold input stuck     changes pix_data and pix_pos only while
+         at 1                                        pix_valid is low, which the interface
+                                                     leaves undefined (interface, section 5)
+106      u_seq.u_strip.e_hcode loaded in every       its sources stay fixed from the load to
+         cycle                                       the push, so every loaded value is equal
+112      u_seq.u_issue.main_go stuck at 1 in         needs a last row whose record set is
+         pro_finish                                  missing while the other list's prologue
+                                                     runs, which the record reader's order
+                                                     rules out; never reached in 11 runs and
+                                                     30 randomized record-stress variants
+=======  ==========================================  ==========================================
+
+The command's own equivalence proof did not finish on these within its
+time limit, so they are counted as survivors.
