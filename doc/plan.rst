@@ -93,7 +93,7 @@ diagonal       (2i, y-1) and (2i+2, y+1)
 antidiagonal   (2i+2, y-1) and (2i, y+1)
 =============  ===================================
 
-The pair (a, b) with the smallest |a - b| is chosen. On equal
+The pair (a, b) with the smallest absolute difference abs(a - b) is chosen. On equal
 differences the horizontal pair wins over the diagonal, and the
 diagonal over the antidiagonal. The restored value is
 
@@ -179,7 +179,7 @@ The reconstructed sample is clip255(P + e), with e the 9-bit signed
 residual sample.
 
 The first pass of a pair stores p0 * w0 as a 16-bit signed product
-(|p0 * w0| <= 255 * 128 = 32,640). The second pass reads it back.
+(abs(p0 * w0) <= 255 * 128 = 32,640). The second pass reads it back.
 
 3. Commands, windows and the tile cache
 =======================================
@@ -481,14 +481,14 @@ are replaced by the project's own (tb/models), since the register-file
 models have the wrong ports and the RAM models OR each write into the
 old word.
 
-===================  ================  =====  ==============================
-use                  macro             count  arrangement
-===================  ================  =====  ==============================
-tile cache           fakeram_256x64    8      list r, bank b, half h
-side records         fakeram7_256x34   4      list r, half h
-first-ref buffer     fakeregfile_64x64 2      one per macroblock, alternating
-residual FIFO        fakeregfile_32x46 2      entries 0..31 and 32..63
-===================  ================  =====  ==============================
+===================  ==================  =====  ================================
+use                  macro               count  arrangement
+===================  ==================  =====  ================================
+tile cache           fakeram_256x64      8      list r, bank b, half h
+side records         fakeram7_256x34     4      list r, half h
+first-ref buffer     fakeregfile_64x64   2      one per macroblock, alternating
+residual FIFO        fakeregfile_32x46   2      entries 0..31 and 32..63
+===================  ==================  =====  ================================
 
 The first-reference buffer word is one strip row, four 16-bit products
 (pixel j in bits [16j+15:16j]), at address quad * 16 + (row_base +
@@ -576,6 +576,69 @@ mirrored (MY). The die is sized from the routed cell area, estimated
 as the synthesized area times the growth measured at the trial
 placement, for a utilization of 52% (cells with taps, without fill and
 decap, plus macros, over the core) on the routed database.
+
+8.1 Floorplan as built
+----------------------
+
+flow/floorplan.tcl derives the die from the synthesized cell area, the
+scan swap (SDFHx1 over DFFHQNx1 on every flip-flop) and the growth
+measured on the first full pass: 11% from synthesis with scan to global
+route, so 12% is planned. For 52% the core needs 33,828 um2, which gives
+a die of 263.52 x 131.76 um (core 261.36 x 129.60 um) with a middle
+channel of 45.6 um between the macro rows. The dimensions are listed in
+the following table.
+
+=======================  ==============================================
+item                     value
+=======================  ==============================================
+west and east bands      14 um
+memory field             x 15.1 to 153.9 um
+datapath                 x 155.9 to 248.4 um
+slots between facing     18 um (rows of 14 um between 2 um halos, a tap
+memories                 at each end)
+macro halo               2 um
+macro rows               snapped to rows and sites so that the memory
+                         pins lie on M4 tracks
+first-reference buffers  east end of the datapath, north and south,
+and residual FIFO        pins facing west (R0)
+pins                     0.288 um pitch, 2.88 um between groups
+=======================  ==============================================
+
+In the south row the west memory of each pair is R180 and the east one
+MX, the mirror of the north row's MY and R0.
+
+8.2 Power grid
+--------------
+
+M1 and M2 carry the followpin rails, M5 vertical and M6 horizontal
+straps at a 5.4 um pitch, and M8 and M9 straps of 1.6 um at a 21.6 um
+pitch; the M9 straps are the block's VDD and VSS pins. M6 and M8 both
+run horizontally, so sparse M7 straps of 0.544 um join them; signals use
+M2 to M7. The memories get M5 straps at a 2.16 um pitch down to their
+M4 supply pins. Vias between M6, M7 and M8 use a cut pitch of 0.078 um
+and between M8 and M9 0.114 um, and M8 and M9 get a sheet resistance
+for the grid analysis.
+
+8.3 Clock tree as built
+-----------------------
+
+The 20 memory clock pins are taken off clk before the tree is built.
+They are then grouped (pins within 20 um on one side of the die, 8
+groups), and each group hangs on the nearest ungated tree buffer whose
+arrival is early enough, through a head buffer, BUFx8 stages at least
+every 60 um and one BUFx12 driver for each memory. The branch aims at
+50 ps ahead of the register mean at FF (5 ps kept for routing); the
+stage fails below 45 ps. Each clock pin gets a BUFx12, because the
+driver of the constraints (BUFx2) would otherwise drive the wire to the
+root. Clock wires are estimated on M5.
+
+8.4 Scan chains
+---------------
+
+One chain per band of the die for each clock domain (8 on clk, 1 on
+cfg_clk), ordered west to east in a serpentine over six columns and
+stitched after global placement. A synchronizer's first stage is always
+followed by its second on a chain, and no chain ends on a first stage.
 
 9. Budgets
 ==========
