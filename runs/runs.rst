@@ -13,7 +13,8 @@ Runs
 Each run of the flow that decided something is listed below with the
 stage it reached and its figures. Slack is at the slow corner (SS 0.63 V
 100 C) in func mode for setup, and the worst of both corners for hold.
-Area is the standard-cell area with taps, without macros.
+Area is the standard-cell area with taps, without macros. DRC is the
+router's marker count; the deck's count is in the records.
 
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
 run    commit   stage         WNS (ps)   TNS (ps)    hold (ps)   overflow  DRC    area (um2)
@@ -25,6 +26,7 @@ r04    ce91939  global route  +1.8       0           +5.9        0         --   
 r05    44bfcba  placement     +19.7      0           -11.7       0         --     8,900
 r06    3b2b5c4  clock tree    +6.3       0           +9.9        --        --     --
 r07    6c28c2f  global route  +3.8       0           +2.9        0         --     9,678
+r08    6c28c2f  routed, GDS   +5.2       0           -2.0        0         0      9,678
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
 
 2. Records
@@ -158,3 +160,78 @@ mutant   change                                      why no bench run catches it
 
 The command's own equivalence proof did not finish on these within its
 time limit, so they are counted as survivors.
+
+2.7 r08, detailed route, fill and GDS
+-------------------------------------
+
+Detailed routing of the r07 database at 12 threads took 37.6 minutes
+(peak 27.2 GB). The router's markers fell over five iterations::
+
+   [INFO DRT-0199]   Number of violations = 16945.
+   [INFO DRT-0199]   Number of violations = 1629.
+   [INFO DRT-0199]   Number of violations = 920.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 router violations
+   [INFO ANT-0002] Found 0 net violations.
+
+The first markers were mostly M2 end-of-line and spacing in the dense
+datapath. Wire length is 399,713 um with 650,269 vias. Fill, the final
+database and the GDS (the platform's layer map, cells kept as
+instances, the memories as abstracts) took 1.5 minutes. The routed
+design has 66,371 standard cells (56,153 logic cells), 5,558 taps and
+496,809 fill cells; utilization 51.57% and SLVT 4.13% by the project's
+scripts. runs/layout_routed.png is the routed database.
+
+2.8 r08, sign-off checks on the routed database
+-----------------------------------------------
+
+The sign-off command ran on the r08 database and GDS in three parts
+(timing and layout, decks, power), with the pending list of commit
+6c28c2f, which still named most checks; a check that passed therefore
+printed "nothing fails under the pending row". The command's lines are
+in runs/excerpts/r08_signoff_*.txt::
+
+   figures: die_area_um2=34721 core_area_um2=33872 cell_area_um2=9515.9
+            wire_length_um=3.9971e+05 period_ns=0.842
+            setup_slack_ns=0.005223 hold_slack_ns=-0.001968
+   fail hold/shift/FF: -0.001968 ns (at least 0), scan_in[6] to
+        u_interp.vert_columns[264]/SI; 1 of 23486 endpoints miss
+   fail slew/func/SS: 2 pins over; worst _076191_/B 0.3479 ns (at most 0.32)
+   fail SS: 109 of 66449 loaded nets have no or partial parasitics
+   error run: the parasitics do not fit the layout (pin pix_data[8]:8 not found)
+
+=============  ==============================================================
+check          result on r08
+=============  ==============================================================
+placement      pass
+macros         pass
+grid           pass
+routing        pass
+antenna        pass (the kit has no antenna rules)
+corners        pass
+clocks         pass
+sdc            pass
+constrained    pass
+exceptions     pass
+lvs            pass
+slack          41 of 42: setup +5.2 ps; hold of one shift-mode scan input
+               path -1.97 ps at FF
+electrical     11 of 13: two pins at 0.348 ns slew against 0.32 ns
+parasitics     109 bus-port nets with partial parasitics
+structure      15 constant fetch_req_data bits and cmd_data[0] unread, both
+               defined by the formats; [[allow]] entries added afterwards
+power, ir      do not run: "pin pix_data[8]:8 not found" in the extracted SPEF
+drc            not finished when the results were committed
+gatesim,       not run
+equiv, rtl,
+crossings
+=============  ==============================================================
+
+The setup and hold figures agree with the flow's own at global route
+(+3.8 ps and +2.9 ps), within the 5 ps kept for routing. The scan input
+hold miss is the path that the global-route repair covered with a
+shift-mode budget; routing took the last 2 ps. The parasitics item and
+the power error point at the same SPEF node names of bus-port nets
+(pix_data[8]:8): whether the database's port nets or the extraction are
+at fault is not yet found, so the item is not marked as a tool fault.

@@ -67,3 +67,13 @@ reason = "held by the four-phase protocol from cfg_req until cfg_ack; read in cl
 scheme = "qualified"
 from   = ["u_regs.core_rdata"]
 reason = "loaded in clk before core_ack rises; captured in cfg_clk only at the edge where the synchronized acknowledge is first seen"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_req_data[0]", "fetch_req_data[1]", "fetch_req_data[2]", "fetch_req_data[3]", "fetch_req_data[4]", "fetch_req_data[5]", "fetch_req_data[6]", "fetch_req_data[7]", "fetch_req_data[8]", "fetch_req_data[9]", "fetch_req_data[10]", "fetch_req_data[11]", "fetch_req_data[12]", "fetch_req_data[13]", "fetch_req_data[14]"]
+reason = "the fetch request format holds bits [10:0] at zero and x0 is a multiple of 16, so bits [14:11] are zero too (interface, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[0]"]
+reason = "bit 0 of every command is ignored by the command format (interface, section 2.1)"
