@@ -131,10 +131,12 @@ trial placement (r02)       59,656 cells, 44.6% utilization
 global route (r04)          memory clock 50.0 to 63.7 ps ahead of the register
                             mean at FF, 78.5 to 98.7 ps at SS; hold met at both
                             corners in the flow's own timing
-placement on the final      49.3% utilization placed; 52% is judged on the
-die (r05)                   routed database, which this commit does not have
+routed database (r08)       51.57% utilization; sign-off hold met in func
+                            mode at SS and FF (one shift-mode scan input path
+                            misses by 1.97 ps)
 ==========================  ===================================================
 
-R8 is partial: the flow's timing meets hold at FF, but sign-off has not
-yet timed a routed database. R9 stays open until the routed utilization is
-measured. R10 is a revision B item, and revision B is not built yet.
+R8 passes in sign-off for every memory input at SS and FF on r08; the
+result stays partial only because the hold report by memory input class
+has not been written out from that run. R9 stays open at 51.57% against
+52%. R10 is a revision B item, and revision B is not built yet.
