@@ -126,6 +126,9 @@ bench, 11 runs              every output beat equals the reference model;
 tile_protocol.m             no error, liveness proved (3.96 M states, 43 s)
 seq_pipeline.m              no error, liveness proved (388 k states, 144 s)
 four-state reset            no control output unknown after reset (Icarus)
+gatesim (r08)               every bench run passes on the synthesized and
+                            routed netlists from three random starts and
+                            from all ones
 first synthesis (r01)       55,381 logic cells, N = 4
 trial placement (r02)       59,656 cells, 44.6% utilization
 global route (r04)          memory clock 50.0 to 63.7 ps ahead of the register

@@ -227,8 +227,9 @@ drc            pass on 76 of the die's 378 windows; 30,752 markers in 17
                rules that stock blocks break too, which the command does
                not judge
 power, ir      do not run: "pin pix_data[8]:8 not found" in the extracted SPEF
-gatesim,       not run to the end at this commit
-equiv, rtl
+gatesim        pass: every bench run on the synthesized and the final
+               netlist, from three random starts and from all ones (132 s)
+equiv, rtl     not run to the end at this commit
 =============  ==============================================================
 
 The setup and hold figures agree with the flow's own at global route
