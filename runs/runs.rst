@@ -229,7 +229,10 @@ drc            pass on 76 of the die's 378 windows; 30,752 markers in 17
 power, ir      do not run: "pin pix_data[8]:8 not found" in the extracted SPEF
 gatesim        pass: every bench run on the synthesized and the final
                netlist, from three random starts and from all ones (132 s)
-equiv, rtl     not run to the end at this commit
+equiv          pass: the routed netlist equals the synthesized one
+rtl            open: 2,267 of 11,737 registers and 506 of 1,280 macro
+               inputs not matched, because 850 RTL registers have no
+               partner in the netlist (merged or renamed in synthesis)
 =============  ==============================================================
 
 The setup and hold figures agree with the flow's own at global route

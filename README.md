@@ -44,8 +44,8 @@ command's bench at this commit.
 
 The sign-off command passed these checks on r08: placement, macros,
 grid, routing, antenna, corners, clocks, sdc, constrained, exceptions,
-structure, crossings, gatesim, drc (on 76 of 378 windows), lvs, and 41
-of 42 slack items. At this commit it also passes lock,
+structure, crossings, gatesim, equiv, drc (on 76 of 378 windows), lvs,
+and 41 of 42 slack items. At this commit it also passes lock,
 design, bench, coverage, mutants and size.
 
 Closed:
@@ -67,8 +67,9 @@ Open (signoff/pending gives each item with its figure):
   against 0.32 ns), for an ECO stage on the routed database;
 - 109 bus-port nets whose extracted parasitics the reader rejects,
   which also stops the power and IR checks; the cause is not found yet;
-- the equivalence checks (equiv, rtl) were not run to the end at this
-  commit;
+- the RTL match (rtl): 850 RTL registers have no partner in the
+  netlist after synthesis merged or renamed them, so 2,267 registers are
+  not matched;
 - revision B (the ECO on the routed base) is not built;
 - four mutant survivors stand as listed misses in runs/runs.rst.
 
