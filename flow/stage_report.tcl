@@ -26,4 +26,6 @@ if {$mode eq "func"} {
     puts [exec cat $report_dir/${stage}_memory_offsets.txt]
     set ::env(CLOCK_REPORT) $report_dir/${stage}_clock_report.txt
     source scripts/clock_report.tcl
+    set ::env(MEMORY_HOLD_REPORT) $report_dir/${stage}_memory_hold.txt
+    source scripts/memory_hold.tcl
 }

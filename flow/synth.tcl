@@ -15,10 +15,34 @@ foreach cell $::env(DONT_USE_CELLS) {
     lappend dont_use_args -dont_use $cell
 }
 
-# Generic synthesis
-synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS) \
+# Processes to cells, module by module
+yosys proc
+
+# Each tile and side-record memory has its own write-data register beside
+# it. Registers of one bank hold the same value, and merging them would
+# leave one register driving four memories along an edge.
+setattr -set keep 1 lmc_tcache\$*/w:*wdata %ci1 lmc_tcache\$*/t:\$dff %i
+
+# Register arrays to flip-flops ahead of the generic passes, without
+# widening their ports: a widened array renames its registers (two 3-bit
+# words become one 6-bit word), and the RTL match then finds no partner.
+flatten
+opt_expr
+opt_clean
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_dff
+opt_clean
+memory_share -nowiden
+memory_collect
+memory_map
+opt_clean
+
+# Generic synthesis. State machines keep the encoding of the RTL.
+synth -flatten -nofsm -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS) \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+synth -nofsm -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
 opt -purge

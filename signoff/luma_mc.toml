@@ -6,10 +6,15 @@ include = "signoff/luma_mc.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The build folder of the run under sign-off (make signoff builds
+# build/luma_mc); the layout is the ECO stage's output.
+[vars]
+build = "build/luma_mc"
+
 [files]
-synth = "build/luma_mc/synth/1_synth.v"
-odb   = "build/luma_mc/final/6_final.odb"
-gds   = "build/luma_mc/final/6_final.gds"
+synth = "$build/synth/1_synth.v"
+odb   = "$build/eco/6_final.odb"
+gds   = "$build/eco/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -77,3 +82,27 @@ reason = "the fetch request format holds bits [10:0] at zero and x0 is a multipl
 what   = "unread_input"
 names  = ["cmd_data[0]"]
 reason = "bit 0 of every command is ignored by the command format (interface, section 2.1)"
+
+# Register bits that synthesis removed. The first group holds a constant
+# once written: window and tag limits are a multiple of 16 (columns) or 4
+# (rows) plus that multiple less one, and the picture's last column and
+# row are odd because width and height are multiples of 16, so the
+# column limit and every copy of it down to the upsampler end in a one.
+# The second group reaches no output: the low three bits of each partial
+# sum of the vertical filter feed only result bits that are dropped.
+[[retimed]]
+registers = ["u_seq.u_check.new_xmax[0]", "u_seq.u_check.new_xmax[1]", "u_seq.u_check.new_xmax[2]", "u_seq.u_check.new_xmax[3]",
+             "u_seq.u_check.tag_xmax[*][0]", "u_seq.u_check.tag_xmax[*][1]", "u_seq.u_check.tag_xmax[*][2]", "u_seq.u_check.tag_xmax[*][3]",
+             "u_seq.u_check.new_ymax[0]", "u_seq.u_check.new_ymax[1]",
+             "u_seq.u_check.tag_ymax[*][0]", "u_seq.u_check.tag_ymax[*][1]",
+             "u_seq.u_check.xhi[0]", "u_seq.u_check.yhi[0]", "u_seq.u_check.yhi[1]",
+             "u_seq.u_check.clamp_bottom[0]", "u_seq.u_check.clamp_bottom[1]",
+             "u_seq.u_strip.row_last_clamped[0]", "u_seq.u_strip.row_last_clamped[1]",
+             "u_seq.u_strip.col_limit[0]", "u_seq.sq_info[51]", "u_seq.u_issue.s_info[*][51]", "st_data[57]",
+             "u_align.g_strip[*].entry[4]", "u_align.main2_fields[4]", "main_col_lim[0]"]
+reason = "constant bits of the window, tag and column limits, replaced by their value in synthesis"
+
+[[retimed]]
+registers = ["u_interp.g_add_h[*].sum[0]", "u_interp.g_add_h[*].sum[1]", "u_interp.g_add_h[*].sum[2]",
+             "u_interp.g_add_j[*].sum[0]", "u_interp.g_add_j[*].sum[1]", "u_interp.g_add_j[*].sum[2]"]
+reason = "low partial-sum bits of the vertical filter that reach no output, removed in synthesis"

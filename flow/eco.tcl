@@ -1,0 +1,175 @@
+# ============================================================================
+# eco.tcl : repair on the routed database with extracted parasitics
+# ============================================================================
+# Starts from the final database (build/.../final/6_final.odb) and its
+# extraction (eco_extract.tcl), and writes
+# build/.../eco/6_final.odb with its DEF and netlist. The stage repairs what
+# only extracted parasitics show: slew limits, hold in both modes (the scan
+# inputs' shift-mode budget included), and renames registers whose instance
+# name equals a port's name. Cells that the repair leaves alone keep their
+# places; only new and resized cells are legalized, and only their nets are
+# routed again.
+
+source flow/common.tcl
+source flow/backend.tcl
+source flow/views.tcl
+source flow/eco_names.tcl
+
+set eco_dir    $build_dir/eco
+set report_dir $eco_dir/report
+file mkdir $report_dir
+
+load_stage $build_dir/final/6_final.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Registers named after ports
+# ----------------------------------------------------------------------------
+
+set channel [open $report_dir/renamed.txt w]
+set renamed [rename_port_named_instances $channel]
+close $channel
+puts "eco: $renamed instances named after ports renamed ($report_dir/renamed.txt)"
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# The SPEF comes from a session of its own (eco_extract.tcl): extraction
+# in this session would drop the router's patches before the route.
+require_file $report_dir/6_base.spef
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $report_dir/6_base.spef
+}
+read_constraints_with_tree flow
+report_stage_slack "eco before" $report_dir/slack_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every cell as it stands, so that new and resized cells can be told apart
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Slew and capacitance limits, with the margin that extraction lacks
+# against sign-off's own extraction
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Scan inputs carry a hold budget in shift mode only (zero at the mean
+# clock arrival), as in the global-route stage.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
+
+repair_timing -hold -hold_margin 5.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+set changed {}
+set is_changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        dict set is_changed $name 1
+    }
+}
+puts "eco: [llength $changed] cells new or resized"
+
+# Unchanged cells are locked while the placer legalizes the others.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of changed cells lose their wires and are routed again.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set touched [$net getName] $net
+    }
+}
+set channel [open $report_dir/changed.txt w]
+foreach inst $changed {
+    puts $channel "[$inst getName] [[$inst getMaster] getName]"
+}
+close $channel
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route, antennas, fill, supplies
+# ----------------------------------------------------------------------------
+
+set drc_report $report_dir/6_eco_drc.rpt
+file delete $drc_report
+detailed_route \
+    -output_drc           $drc_report \
+    -output_maze          $report_dir/6_eco_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose              1
+
+set violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "*violation type*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
+}
+set antenna_nets [check_antennas -report_file $report_dir/antennas.txt]
+puts "eco: $violations router violations, $antenna_nets antenna nets"
+if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+}
+if {$violations || $antenna_nets} {
+    write_db $eco_dir/6_eco_unclean.odb
+    error "eco: $violations router violations ($drc_report), $antenna_nets antenna violations"
+}
+
+set fill_cells {}
+foreach vt $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_connections
+
+# ----------------------------------------------------------------------------
+# Views and report
+# ----------------------------------------------------------------------------
+
+write_final_views $eco_dir
