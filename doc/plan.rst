@@ -490,6 +490,11 @@ first-ref buffer     fakeregfile_64x64   2      one per macroblock, alternating
 residual FIFO        fakeregfile_32x46   2      entries 0..31 and 32..63
 ===================  ==================  =====  ================================
 
+Each memory has its own address, enable and write-data registers beside
+it. Synthesis keeps the write-data registers of the memories of one bank
+apart, although they hold the same value, so that no register drives
+memories along a whole edge.
+
 The first-reference buffer word is one strip row, four 16-bit products
 (pixel j in bits [16j+15:16j]), at address quad * 16 + (row_base +
 out). The residual FIFO word holds one 36-bit residual beat in bits
@@ -611,10 +616,10 @@ MX, the mirror of the north row's MY and R0.
 --------------
 
 M1 and M2 carry the followpin rails, M5 vertical and M6 horizontal
-straps at a 5.4 um pitch, and M8 and M9 straps of 1.6 um at a 21.6 um
-pitch; the M9 straps are the block's VDD and VSS pins. M6 and M8 both
-run horizontally, so sparse M7 straps of 0.544 um join them; signals use
-M2 to M7. The memories get M5 straps at a 2.16 um pitch down to their
+straps at a 5.4 um pitch, M8 straps of 1.6 um at a 10.8 um pitch and M9
+straps of 1.6 um at a 21.6 um pitch; the M9 straps are the block's VDD
+and VSS pins. M6 and M8 both run horizontally, so vertical M7 straps of
+0.544 um join them at the 5.4 um pitch of M5; signals use M2 to M7. The memories get M5 straps at a 2.16 um pitch down to their
 M4 supply pins. Vias between M6, M7 and M8 use a cut pitch of 0.078 um
 and between M8 and M9 0.114 um, and M8 and M9 get a sheet resistance
 for the grid analysis.
@@ -639,6 +644,22 @@ One chain per band of the die for each clock domain (8 on clk, 1 on
 cfg_clk), ordered west to east in a serpentine over six columns and
 stitched after global placement. A synchronizer's first stage is always
 followed by its second on a chain, and no chain ends on a first stage.
+
+8.5 Repair after routing
+------------------------
+
+The ECO stage (``make eco``) starts from the final database. A session
+of its own extracts the parasitics, since extraction in the repair
+session would drop the router's patches. The repair session reads that
+SPEF at both corners and repairs slew and capacitance with a 10% margin,
+then hold with a 5 ps margin, the scan inputs carrying their shift-mode
+hold budget as at global route. Unchanged cells are locked while the new
+and resized cells are legalized; only the nets of those cells lose their
+wires and are routed again, and the fill is placed again. A repair that
+changes no cell leaves the layout as it is. Flip-flops that synthesis
+named after an output port (pix_data, cfg_rdata, fetch_req_data) take
+the suffix _reg here, since an instance and a port net of one name make
+the SPEF reader drop the net's parasitics.
 
 9. Budgets
 ==========

@@ -133,6 +133,10 @@ $(ECO_GDS): $(ECO_DEF) $(GDS_STAMP)
 # Reports
 # ----------------------------------------------------------------------------
 
+# Detailed routing runs on 12 threads (about 27 GB); the other stages on
+# FLOW_THREADS, 8 by default. Results repeat at a fixed thread count.
+$(ROUTE_ODB): FLOW_THREADS := 12
+
 $(CTS_REPORT) $(GRT_REPORT) $(FINAL_REPORT) $(ECO_REPORT): FLOW_THREADS := 4
 
 $(CTS_REPORT): $(CTS_ODB) $(BREPORT_STAMP)

@@ -56,7 +56,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(FLOW_DONT_USE)
@@ -87,6 +86,19 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] cells new or resized"
+
+# A repair that changed nothing leaves placement, wires and fill as they
+# are; only the renamed instances are written.
+if {![llength $changed]} {
+    global_route -end_incremental
+    check_supply_connections
+    write_final_views $eco_dir
+    exit
+}
+
+# Fill makes way for the new and resized cells, and is placed again after
+# the route.
+remove_fillers
 
 # Unchanged cells are locked while the placer legalizes the others.
 set locked {}

@@ -36,15 +36,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal), and a
 # mesh on M8 and M9 whose M9 straps are the block's supply pins. M6 and M8
-# are both horizontal, so sparse M7 straps under the M9 straps join them;
-# the rest of M7 carries signals.
+# are both horizontal, so vertical M7 straps join them at the M5 pitch:
+# with M7 straps only under the M9 straps (21.6 um), the current of the
+# east memories crossed up to 10 um of M6 and they dropped 4.5% (r08).
+# M8 carries no signals and runs at half the M9 pitch. The rest of M7
+# carries signals, which use little of it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.528
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.528
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

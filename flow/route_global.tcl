@@ -27,8 +27,10 @@ report_stage_slack "grt before" $report_dir/slack_before_repair.txt
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Slew and capacitance with a 10% margin: on r08 two pins met the limit
+# on these estimates and missed it by 9% once extracted.
 set_dont_use $::env(FLOW_DONT_USE)
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
@@ -38,8 +40,10 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # that hold repair covers the first flip-flop of each chain; a repair
 # under the whole shift constraints would slow functional paths.
 unset_path_exceptions -hold -from [get_ports scan_in*]
-set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
+# The budget is taken 15 ps early: the wire from a scan pin to its first
+# flip-flop moved one path by 12 ps from this estimate to the route (r08).
+set_input_delay -min -15.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -min -15.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -verbose

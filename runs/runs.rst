@@ -242,3 +242,59 @@ shift-mode budget; routing took the last 2 ps. The parasitics item and
 the power error point at the same SPEF node names of bus-port nets
 (pix_data[8]:8): whether the database's port nets or the extraction are
 at fault is not yet found, so the item is not marked as a tool fault.
+
+2.9 The RTL match and the port-named flip-flops
+-----------------------------------------------
+
+The sign-off command's rtl check, run on the synthesized netlist of r08
+(the floorplan database, before scan and repair), gave the same figures
+as on the routed database: 2,266 registers and 506 memory inputs not
+matched, 850 RTL registers without a partner. The cause is therefore in
+synthesis, in three ways:
+
+* a register array whose ports were widened was renamed word by word
+  (strip_number[1][1] of the RTL became strip_number[0][4]);
+* the generic FSM pass recoded counters and state registers
+  (u_seq.u_check.state, mb_y, claim_pointer, queue_count);
+* the write-data registers of the four memories of each bank were
+  merged into one (486 flip-flops), whose partners the check then did not
+  find, which also left 506 memory inputs unmatched.
+
+Synthesis now maps register arrays to flip-flops without widening, keeps
+the RTL's state encodings and keeps the write-data registers apart (plan,
+section 6). On that netlist the check gave 56 failing registers, all
+behind 81 RTL register bits that synthesis removes: the low bits of the
+window and tag limits and the column limit, which are constant once
+written, and the low partial-sum bits of the vertical filter, which reach
+no output. These are listed under [[retimed]] with that reason, and the
+check then passed, with 56 of 37,339 compare points resting on 20,000
+random cycles. The netlist has 61,162 cells and 11,695 flip-flops (466
+more than r01's).
+
+The 109 nets that the parasitics check found partial are the output ports
+driven straight from a flip-flop. Synthesis names each flip-flop after the
+net that it drives, so the flip-flop pix_data[8] and the port net
+pix_data[8] share one name in the SPEF. The reader takes a node
+pix_data[8]:8 for pin 8 of that instance and drops it ("pin pix_data[8]:8
+not found"). The ECO stage renames such flip-flops with the suffix _reg;
+the repair session then read its SPEF without one such warning.
+
+2.10 r08, first trials of the ECO stage
+---------------------------------------
+
+On the r08 final database the ECO stage's repair, on its own extraction,
+found setup +5.2 ps at SS (the sign-off command's figure), 3 slew
+violations (3 buffers) and 3 hold endpoints (3 hold buffers): 6 cells and
+12 nets. Detailed routing then took the whole die in each pass:
+
+* with the extraction in the repair session, the first pass reported
+  682,407 markers at 30% and 1,103,789 at 60%, since the extraction had
+  dropped the router's patches; it was stopped, and the extraction moved
+  to a session of its own;
+* with the SPEF read from that session, the first pass took 14.6 minutes
+  at 8 threads (26.9 GB) and left 531 markers (metal spacing 183 on M1
+  and 300 on M2, the rest on M3 to M6), the second 490. The run was
+  stopped to free the memory for the r09 route. Where these markers come
+  from, on a die whose nets but 12 kept their wires, is not found.
+
+The stage now leaves the layout as it is when the repair changes no cell.
