@@ -618,8 +618,10 @@ MX, the mirror of the north row's MY and R0.
 M1 and M2 carry the followpin rails, M5 vertical and M6 horizontal
 straps at a 5.4 um pitch, M8 straps of 1.6 um at a 10.8 um pitch and M9
 straps of 1.6 um at a 21.6 um pitch; the M9 straps are the block's VDD
-and VSS pins. M6 and M8 both run horizontally, so vertical M7 straps of
-0.544 um join them at the 5.4 um pitch of M5; signals use M2 to M7. The memories get M5 straps at a 2.16 um pitch down to their
+and VSS pins. The M8 and M9 pairs are centred on the core, so that no
+edge lies farther than half a pitch from a pair. M6 and M8 both run
+horizontally, so vertical M7 straps of 0.544 um join them at the 5.4 um
+pitch of M5; signals use M2 to M7. The memories get M5 straps at a 2.16 um pitch down to their
 M4 supply pins. Vias between M6, M7 and M8 use a cut pitch of 0.078 um
 and between M8 and M9 0.114 um, and M8 and M9 get a sheet resistance
 for the grid analysis.

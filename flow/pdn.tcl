@@ -41,14 +41,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # east memories crossed up to 10 um of M6 and they dropped 4.5% (r08).
 # M8 carries no signals and runs at half the M9 pitch. The rest of M7
 # carries signals, which use little of it.
+# The M8 and M9 pairs (VDD, then VSS 1.6 um beyond) are centred on the
+# core, so that no edge lies farther from a pair than half a pitch. With
+# the first pair 2 um from the west edge, the east 25 um of r08 had no M9
+# strap and dropped most.
+proc centred_offset {length pitch pair} {
+    set count [expr {int(floor(($length - $pair) / $pitch)) + 1}]
+    set offset [expr {($length - (($count - 1) * $pitch + $pair)) / 2.0}]
+    return [expr {round($offset * 1000.0) / 1000.0}]
+}
+set core      [$block getCoreArea]
+set dbu       [$block getDbUnitsPerMicron]
+set core_w    [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_h    [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set m8_offset [centred_offset $core_h 10.8 4.8]
+set m9_offset [centred_offset $core_w 21.6 4.8]
+puts "pdn: M8 offset $m8_offset um, M9 offset $m9_offset um"
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.528
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
