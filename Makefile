@@ -40,8 +40,11 @@ include flow/tests.mk
 early: $(PLACE_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/luma_mc/early
 
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+# RECORD=--record renews runs/signoff.csv from the run.
+RECORD     ?=
+
+signoff: final $(ECO_REPORT)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(RECORD)
 
 ci:
 	bash .ci/run

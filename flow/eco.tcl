@@ -70,7 +70,11 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
 
-repair_timing -hold -hold_margin 5.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
+# Hold is repaired where it misses on these parasitics, with no margin:
+# the stage's timing and sign-off's agreed on r10 (+2.0 ps at FF against
+# a pass), and each new cell can leave neighbouring pins without access
+# for the router.
+repair_timing -hold -hold_margin 0.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -114,17 +118,44 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The nets of changed cells lose their wires and are routed again.
-set touched {}
-foreach inst $changed {
+# The nets of changed cells lose their wires and are routed again, and so
+# do the signal nets of the cells within 2 um of them: a new cell next to
+# a pin can take its access point, and the router then stops on that pin
+# (DRT-1231 at u_seq.queue[12][20]/SE beside the r10 hold buffers). Clock
+# nets keep their wires.
+proc add_signal_nets {inst} {
+    global touched
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
         dict set touched [$net getName] $net
     }
 }
+
+set margin [expr {round(2.0 * $dbu)}]
+set touched {}
+set neighbours 0
+foreach inst $changed {
+    add_signal_nets $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach other [$block getInsts] {
+        if {[dict exists $is_changed [$other getName]] || [[$other getMaster] isFiller]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+            add_signal_nets $other
+            incr neighbours
+        }
+    }
+}
+puts "eco: $neighbours neighbouring cells"
 set channel [open $report_dir/changed.txt w]
 foreach inst $changed {
     puts $channel "[$inst getName] [[$inst getMaster] getName]"

@@ -298,3 +298,42 @@ violations (3 buffers) and 3 hold endpoints (3 hold buffers): 6 cells and
   from, on a die whose nets but 12 kept their wires, is not found.
 
 The stage now leaves the layout as it is when the repair changes no cell.
+
+2.11 r09, the full flow with the new synthesis
+----------------------------------------------
+
+Commit ac5e88d ran the flow from synthesis to detailed routing on the
+netlist of section 2.9. The die grew to 265.68 x 132.84 um with the 466
+kept write-data registers. The tree left +4.1 ps of setup at SS and
++9.9 ps of hold at FF; global route +5.0 ps and +1.2 ps, with no
+overflow; detailed routing 38.5 minutes at 12 threads and 0 markers.
+
+The sign-off command ran whole on this database after fill, with the
+port-named flip-flops renamed but no ECO repair (26 minutes at -j 6):
+22 checks passed, rtl among them (56 of 37,348 compare points on random
+cycles), and power and parasitics, which r08 could not run. Open were:
+
+* ir: 4.80% on VDD and 4.38% on VSS, worst at u_comb.u_resid_1 (section
+  2.12);
+* slack: hold in shift mode at FF, -5.05 ps from scan_in[0] to
+  u_resid_skid.skid_data[6]/SI, 1 of 24,419 endpoints;
+* electrical: 3 pins over the slew limit at SS, worst 0.383 ns at
+  _106426_/A against 0.32 ns.
+
+2.12 Static IR drop of r08 and the grid of r10
+----------------------------------------------
+
+On r08 (port-named flip-flops renamed) the sign-off command read
+122.5 mW and a worst drop of 4.55% on VDD (31.9 mV at
+u_comb.u_resid_1) and 4.54% on VSS, the mean drop 4.3 mV. The map of
+scripts/ir_map.py over its voltage table shows the east edge high along
+its whole height: the first M9 pair stood 2 um from the west edge and the
+thirteenth did not fit, so the east 25 um had no M9 strap; and the east
+register-file memories draw their current through up to 10 um of M6 to
+the M7 straps, which stood only under the M9 straps.
+
+Run r10 (commit 850d8c6) centres the M8 and M9 pairs on the core, runs
+M7 at the M5 pitch (5.4 um) and M8 at 10.8 um (plan, section 8.2), and
+adds the global-route margins for the r08 and r09 misses: slew and
+capacitance repaired with 10%, and the scan inputs' hold budget taken
+15 ps early.
