@@ -44,7 +44,8 @@ CTSR_STAMP    := $(call content_stamp,cts_repair,flow/cts_repair.tcl $(BACKEND_T
 GRT_STAMP     := $(call content_stamp,route_global,flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 ROUTE_STAMP   := $(call content_stamp,route,flow/route.tcl $(BACKEND_TCL),$(FLOW_DONT_USE))
 FINISH_STAMP  := $(call content_stamp,finish,flow/finish.tcl $(VIEWS_TCL) $(BACKEND_TCL),$(FLOW_DONT_USE))
-ECO_STAMP     := $(call content_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl $(VIEWS_TCL) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
+ECO_REPAIR    ?= 1
+ECO_STAMP     := $(call content_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl $(VIEWS_TCL) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE) ECO_REPAIR=$(ECO_REPAIR))
 GDS_STAMP     := $(call content_stamp,gds,flow/backend.mk,$(FLOW_HOME))
 BREPORT_STAMP := $(call content_stamp,backend_report,$(STAGE_REPORT) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 
@@ -92,7 +93,7 @@ $(FINAL_DEF): $(FINAL_ODB)
 # (flow/eco.tcl). The sign-off reads this stage's database.
 $(ECO_ODB): $(FINAL_ODB) $(ECO_STAMP)
 	$(call run_openroad,flow/eco_extract.tcl,$(ECO_DIR)/6_eco_extract.log)
-	$(call run_openroad,flow/eco.tcl,$(ECO_DIR)/6_eco.log)
+	$(call run_openroad,flow/eco.tcl,$(ECO_DIR)/6_eco.log,ECO_REPAIR=$(ECO_REPAIR))
 
 $(ECO_DEF): $(ECO_ODB)
 

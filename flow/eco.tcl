@@ -60,21 +60,29 @@ global_route -start_incremental
 
 set_dont_use $::env(FLOW_DONT_USE)
 
-# Slew and capacitance limits, with the margin that extraction lacks
-# against sign-off's own extraction
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# ECO_REPAIR=0 leaves out the repair: the stage then only renames, and the
+# layout stays as routed.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+puts "eco: repair [expr {$repair ? "on" : "off"}]"
+if {$repair} {
 
-# Scan inputs carry a hold budget in shift mode only (zero at the mean
-# clock arrival), as in the global-route stage.
-unset_path_exceptions -hold -from [get_ports scan_in*]
-set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
+    # Slew and capacitance limits, with the margin that extraction lacks
+    # against sign-off's own extraction
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Hold is repaired where it misses on these parasitics, with no margin:
-# the stage's timing and sign-off's agreed on r10 (+2.0 ps at FF against
-# a pass), and each new cell can leave neighbouring pins without access
-# for the router.
-repair_timing -hold -hold_margin 0.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
+    # Scan inputs carry a hold budget in shift mode only (zero at the mean
+    # clock arrival), as in the global-route stage.
+    unset_path_exceptions -hold -from [get_ports scan_in*]
+    set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
+
+    # Hold is repaired where it misses on these parasitics, with no margin:
+    # the stage's timing and sign-off's agreed on r10 (+2.0 ps at FF against
+    # a pass), and each new cell can leave neighbouring pins without access
+    # for the router.
+    repair_timing -hold -hold_margin 0.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
+
+}
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
