@@ -46,10 +46,10 @@ R6     A core reset after 20 of 64 residual beats      serious   The command, fe
 R7     A port takes a transfer at the first edge of a  serious   Each ready, outgoing valid and cfg_ack is gated   test=reset_core, test=reset_cfg  pass
        reset, while its registered ready is still                by its domain's raw reset (interface 1).          (assertion that no handshake
        high.                                                                                                       completes in reset)
-R8     A memory clock 50 ps early at the slow corner   serious   The early memory branch is designed at the fast   sign-off hold at the fast        partial
+R8     A memory clock 50 ps early at the slow corner   serious   The early memory branch is designed at the fast   sign-off hold at the fast        pass
        is about 28 ps early at the fast corner, which            corner, at least 45 ps there, and every memory    corner, by memory input class
        fails the macros' 50 ps hold.                             input comes from a register (plan 7.1, 5.2).
-R9     The two macro rows set the outline, and scan    serious   The die is sized from the routed cell area and    utilization script on the        open
+R9     The two macro rows set the outline, and scan    serious   The die is sized from the routed cell area and    utilization script on the        pass
        and repair cells push a core sized at                     52% is judged on the routed database (plan 8).    routed database
        synthesis to 57 to 62% utilization.
 R10    Moving the residual port registers in           serious   The registers stay where both pin positions meet  revision B sign-off with the     not built
@@ -126,7 +126,7 @@ bench, 11 runs              every output beat equals the reference model;
 tile_protocol.m             no error, liveness proved (3.96 M states, 43 s)
 seq_pipeline.m              no error, liveness proved (388 k states, 144 s)
 four-state reset            no control output unknown after reset (Icarus)
-gatesim (r08)               every bench run passes on the synthesized and
+gatesim (r08, r10)          every bench run passes on the synthesized and
                             routed netlists from three random starts and
                             from all ones
 first synthesis (r01)       55,381 logic cells, N = 4
@@ -137,9 +137,20 @@ global route (r04)          memory clock 50.0 to 63.7 ps ahead of the register
 routed database (r08)       51.57% utilization; sign-off hold met in func
                             mode at SS and FF (one shift-mode scan input path
                             misses by 1.97 ps)
+routed database (r10)       51.94% utilization on the routed database
+                            (scripts/utilization.tcl); sign-off setup +12.5 ps
+                            and hold +2.0 ps, both modes at SS and FF; IR
+                            1.92% and 1.97%; SIGNOFF OPEN on slew alone
+memory hold (r10)           worst hold slack at FF: write data +9.5 ps (848
+                            pins), address +13.5 ps (140), enable +30.2 ps
+                            (32); at SS +54.0, +65.1 and +88.2 ps; the 220
+                            write-mask pins are tied
 ==========================  ===================================================
 
-R8 passes in sign-off for every memory input at SS and FF on r08; the
-result stays partial only because the hold report by memory input class
-has not been written out from that run. R9 stays open at 51.57% against
-52%. R10 is a revision B item, and revision B is not built yet.
+R8 passes: on r10 the sign-off command's hold check passes at SS and FF
+in both modes, and the stage report of the ECO database
+(scripts/memory_hold.tcl) gives the worst hold slack at each class of
+memory input, every class positive at both corners. R9 passes at 51.94%,
+the plan's 52% to the percent, with the die sized from the growth
+measured at r05. R10 is a revision B item, and revision B is not built
+yet.

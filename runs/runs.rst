@@ -27,6 +27,8 @@ r05    44bfcba  placement     +19.7      0           -11.7       0         --   
 r06    3b2b5c4  clock tree    +6.3       0           +9.9        --        --     --
 r07    6c28c2f  global route  +3.8       0           +2.9        0         --     9,678
 r08    6c28c2f  routed, GDS   +5.2       0           -2.0        0         0      9,678
+r09    ac5e88d  routed, GDS   +17.1      0           -5.1        0         0      9,933
+r10    850d8c6  routed, GDS   +12.5      0           +2.0        0         0      9,934
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
 
 2. Records
@@ -337,3 +339,93 @@ M7 at the M5 pitch (5.4 um) and M8 at 10.8 um (plan, section 8.2), and
 adds the global-route margins for the r08 and r09 misses: slew and
 capacitance repaired with 10%, and the scan inputs' hold budget taken
 15 ps early.
+
+2.13 r10, the routed database under sign-off
+--------------------------------------------
+
+Commit 850d8c6 ran placement to detailed routing on the grid of section
+2.12 (the synthesized netlist of r09). The tree left +4.1 ps of setup;
+global route +5.3 ps of setup at SS and +9.8 ps of hold at FF, with no
+overflow (M2 33.1%, M3 28.8%, M7 0.6%); detailed routing took 40.4
+minutes at 12 threads and left 0 markers. The flow's own reports on the
+final database, with its own extraction (runs/excerpts/r10_*.txt):
+
+=====================================  ======================================
+figure                                 r10
+=====================================  ======================================
+setup, func, SS                        +12.8 ps
+hold, func, FF                         +2.0 ps
+register clock insertion, SS           291.7 to 367.5 ps, skew 75.8 ps
+register clock insertion, FF           172.7 to 219.4 ps, skew 46.8 ps
+memory clock ahead of register mean    37.5 to 78.6 ps at FF; 4 of 20 pins
+                                       below the 45 ps of the plan
+memory input hold, worst at FF         write data +9.5 ps, address +13.5 ps,
+                                       enable +30.2 ps (write masks tied)
+cells, flip-flops                      68,006 (57,631 logic), 11,695
+utilization, SLVT share                51.94%, 4.65%
+=====================================  ======================================
+
+The memory clock branch stood 52.4 ps or more ahead at global route; the
+routed clock wires moved the list 1 tile memories by up to 15 ps against
+the register mean. Their inputs still hold at FF, the write data by
+9.5 ps.
+
+The ECO stage's repair found 3 nets over the slew limit with its 10%
+margin (4 buffers) and, with a 5 ps hold margin, 12 scan-input and
+scan-hop endpoints at +2.0 ps or more (12 hold buffers). Its detailed
+routing stopped after 13 minutes on DRT-1231 (no access point at
+u_seq.queue[12][20]/SE, beside a new hold buffer). With the hold margin
+at zero (no hold buffer) and the nets of the 201 cells within 2 um of the
+new ones routed again as well (285 nets), the first pass had 566 markers
+at half of the die after 7 minutes, and with the r08 trials (section
+2.10) in view it could not finish within the session. r10 is therefore
+signed off with ECO_REPAIR=0: the stage renames the port-named
+flip-flops and leaves the layout as routed.
+
+The denser grid passes sign-off's IR check at 1.92% on VDD and 1.97% on
+VSS (13.5 mV at u_comb.u_resid_0, mean 0.7 mV; runs/ir_map_vdd.png). Its
+M6 to M8 via arrays add 44,000 markers of the rules V6.M7.AUX.2 and
+V7.M8.AUX.2, which the drc check lists among the rules that stock blocks
+break and does not judge (74,790 such markers against 30,985 on r09).
+
+2.14 Scripts added in these runs
+--------------------------------
+
+scripts/memory_hold.tcl times every memory data, address and enable
+input for hold at both corners and reports the worst slack by class; it
+runs in each stage report of the flow. Its first version stopped on the
+r07 database, where 220 write-mask and 20 write-data inputs have no hold
+check: they are tied to constants, and the script now counts tied pins
+apart and stops only on an input that is neither tied nor checked.
+scripts/ir_map.py draws the sign-off command's voltage table as a map of
+the worst drop in each 2 um bin; it stops on a table whose header or
+lines it does not read (seen on a one-line file).
+
+2.15 r10, the whole sign-off run
+--------------------------------
+
+``make signoff ECO_REPAIR=0 RECORD=--record`` at commit 7801c3d rebuilt
+the ECO stage (renames only) and its GDS on the r10 database, ran the
+stage reports and then the whole sign-off run in both modes, which took
+17 minutes at -j 8 and wrote runs/signoff.csv. The verdict is SIGNOFF
+OPEN, 27 checks passed and electrical open (runs/excerpts/r10_signoff.txt):
+
+=============  ==============================================================
+check          result on r10
+=============  ==============================================================
+slack          42 of 42: setup +12.5 ps at SS, hold +2.0 ps at FF (func);
+               shift mode met at both corners
+electrical     open: 3 pins over 0.32 ns at SS (0.372 ns at _106426_/A) and
+               17 at FF (0.331 ns), both modes
+ir             pass: 1.92% on VDD, 1.97% on VSS
+power          pass: 124.1 mW with the bench's activity at TT
+parasitics     pass: every net carries full parasitics
+rtl, equiv     pass: 56 of 37,348 compare points rest on random cycles
+gatesim        pass: every bench run on the synthesized and final netlists
+drc, lvs       pass: drc on 76 of 378 windows; 74,790 markers in 16 rules
+               that the check does not judge
+mutants        pass, with the four survivors of section 2.6
+=============  ==============================================================
+
+The flow's own timing of the same database (runs/excerpts/r10_slack_flow.txt)
+gives +12.8 ps of setup and +2.0 ps of hold, within 0.3 ps of sign-off's.
