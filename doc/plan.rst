@@ -656,9 +656,10 @@ session would drop the router's patches. The repair session reads that
 SPEF at both corners and repairs slew and capacitance with a 10% margin,
 then hold with a 5 ps margin, the scan inputs carrying their shift-mode
 hold budget as at global route. Unchanged cells are locked while the new
-and resized cells are legalized; only the nets of those cells lose their
-wires and are routed again, and the fill is placed again. A repair that
-changes no cell leaves the layout as it is. Flip-flops that synthesis
+and resized cells are legalized; only the nets of those cells and of the
+cells within 2 um of them lose their wires and are routed again, and the
+fill is placed again. A repair that changes no cell leaves the layout as
+it is, and ECO_REPAIR=0 leaves the repair out. Flip-flops that synthesis
 named after an output port (pix_data, cfg_rdata, fetch_req_data) take
 the suffix _reg here, since an instance and a port net of one name make
 the SPEF reader drop the net's parasitics.

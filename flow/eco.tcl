@@ -129,8 +129,8 @@ check_placement -verbose
 # The nets of changed cells lose their wires and are routed again, and so
 # do the signal nets of the cells within 2 um of them: a new cell next to
 # a pin can take its access point, and the router then stops on that pin
-# (DRT-1231 at u_seq.queue[12][20]/SE beside the r10 hold buffers). Clock
-# nets keep their wires.
+# (DRT-1231). On r10 the router stopped on u_seq.queue[12][20]/SE with
+# and without this. Clock nets keep their wires.
 proc add_signal_nets {inst} {
     global touched
     foreach iterm [$inst getITerms] {

@@ -373,14 +373,17 @@ the register mean. Their inputs still hold at FF, the write data by
 The ECO stage's repair found 3 nets over the slew limit with its 10%
 margin (4 buffers) and, with a 5 ps hold margin, 12 scan-input and
 scan-hop endpoints at +2.0 ps or more (12 hold buffers). Its detailed
-routing stopped after 13 minutes on DRT-1231 (no access point at
-u_seq.queue[12][20]/SE, beside a new hold buffer). With the hold margin
-at zero (no hold buffer) and the nets of the 201 cells within 2 um of the
-new ones routed again as well (285 nets), the first pass had 566 markers
-at half of the die after 7 minutes, and with the r08 trials (section
-2.10) in view it could not finish within the session. r10 is therefore
-signed off with ECO_REPAIR=0: the stage renames the port-named
-flip-flops and leaves the layout as routed.
+routing stopped after 13 minutes, halfway through its first pass with
+235 markers, on DRT-1231, no access point at u_seq.queue[12][20]/SE. The stage then repaired hold only where it
+misses (no hold buffer: only the 4 slew buffers remained) and routed
+again the nets of the 201 cells within 2 um of them as well (285 nets),
+the cure that the sign-off command's notes give for DRT-1231. The router
+stopped on the same pin in both such attempts, each time halfway through
+its first pass with 566 markers. The pin thus has no access point in a
+new router session with or without the hold buffers; why, and where the
+566 markers come from, is not found. The sign-off run of r10 therefore
+used ECO_REPAIR=0: the stage renames the port-named flip-flops and leaves
+the layout as routed.
 
 The denser grid passes sign-off's IR check at 1.92% on VDD and 1.97% on
 VSS (13.5 mV at u_comb.u_resid_0, mean 0.7 mV; runs/ir_map_vdd.png). Its

@@ -80,10 +80,11 @@ Open (signoff/pending lists the sign-off items):
   at FF (worst 0.331 ns), in both modes. The worst net is the QN output
   of a scan flip-flop, which the flow may not size. The ECO stage's
   repair buffers these nets (4 buffers in 3 nets), but its detailed
-  routing visits the whole die in each pass, stopped once on a pin
-  without access point, and had 566 markers halfway through its first
-  pass (runs/runs.rst, sections 2.10 and 2.13); the r10 sign-off run
-  therefore used the stage with the repair left out (ECO_REPAIR=0);
+  routing visits the whole die in each pass, and in each of three
+  attempts it stopped halfway through its first pass on a pin without
+  access point (u_seq.queue[12][20]/SE; runs/runs.rst, sections 2.10
+  and 2.13); the r10 sign-off run therefore used the stage with the
+  repair left out (ECO_REPAIR=0);
 - the memory clock branch stands 37.5 ps ahead of the register mean at
   FF on 4 of its 20 pins after routing, below the plan's 45 ps (52.4 ps
   or more at global route); the memory inputs still hold at FF, the
