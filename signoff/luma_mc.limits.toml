@@ -110,3 +110,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_mb_cycles"
 max = 170
+
+# Outline at RTL freeze: the 2:1 die on the row grid nearest 52% utilization
+# (standard cells with taps and the 16 memories over the core), 265.68 x 132.84 um.
+[[goal]]
+figure = "die_area_um2"
+max = 35300
