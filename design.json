@@ -9,6 +9,7 @@
     "rtl/lmc_mem_fref.v",
     "rtl/lmc_mem_resid.v",
     "rtl/lmc_skid.v",
+    "rtl/lmc_in_skid.v",
     "rtl/lmc_regs.v",
     "rtl/lmc_fill.v",
     "rtl/lmc_tcache.v",

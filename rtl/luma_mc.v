@@ -70,7 +70,7 @@ module luma_mc (
     wire         cmd_int_ready;
     wire [63:0]  cmd_int_data;
 
-    lmc_skid #(.WIDTH(64)) u_cmd_skid (
+    lmc_in_skid #(.WIDTH(64)) u_cmd_skid (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (cmd_valid),
@@ -102,7 +102,7 @@ module luma_mc (
     wire         rsp_int_ready;
     wire [131:0] rsp_int_bundle;
 
-    lmc_skid #(.WIDTH(132)) u_fetch_rsp_skid (
+    lmc_in_skid #(.WIDTH(132)) u_fetch_rsp_skid (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (fetch_rsp_valid),
@@ -118,7 +118,7 @@ module luma_mc (
     wire         resid_int_ready;
     wire [35:0]  resid_int_data;
 
-    lmc_skid #(.WIDTH(36)) u_resid_skid (
+    lmc_in_skid #(.WIDTH(36)) u_resid_skid (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (resid_valid),
