@@ -1,7 +1,9 @@
 # ============================================================================
 # common.sdc : luma_mc clocks, port budgets and exceptions
 # ============================================================================
-# Sourced by func.sdc and shift.sdc, which set sdc_mode. Units are ps and fF.
+# Sourced by func.sdc and shift.sdc (base revision) and by func_revb.sdc and
+# shift_revb.sdc (revision B), which set sdc_mode and sdc_revision. Units
+# are ps and fF.
 
 set_units -time ps -capacitance fF
 
@@ -58,7 +60,15 @@ foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64 fakeregfile_32x4
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing model of the block for the top level is written without the
+# input drivers (sdc_port_drivers = 0): the model would otherwise count
+# the clock pin's driver into every arc, and the top has its own drivers.
+if {![info exists sdc_port_drivers]} {
+    set sdc_port_drivers 1
+}
+if {$sdc_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -70,15 +80,30 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set cfg_clock  [at_mean_arrival cfg_clk]
 
+# The port revision (base or revb) is set by the mode's file ahead of this
+# one; revision B gives the fetch response inputs and the pixel outputs
+# larger budgets (Requirements, Revision B) and keeps every other figure.
+if {![info exists sdc_revision]} {
+    set sdc_revision base
+}
+if {$sdc_revision eq "base"} {
+    set fetch_rsp_budget 337.0
+    set pix_budget       337.0
+} elseif {$sdc_revision eq "revb"} {
+    set fetch_rsp_budget 438.0
+    set pix_budget       421.0
+} else {
+    error "common.sdc: unknown sdc_revision '$sdc_revision'"
+}
+
 if {$sdc_mode eq "func"} {
     # Valid/ready channels and pixels
-    set channel_budget {
-        cmd_*        295.0
-        resid_*      295.0
-        fetch_rsp_*  337.0
-        fetch_req_*  379.0
-        pix_*        337.0
-    }
+    set channel_budget [list \
+        cmd_*        295.0 \
+        resid_*      295.0 \
+        fetch_rsp_*  $fetch_rsp_budget \
+        fetch_req_*  379.0 \
+        pix_*        $pix_budget]
     dict for {pattern budget} $channel_budget {
         set inputs  [get_ports $pattern -filter "direction == input"]
         set outputs [get_ports $pattern -filter "direction == output"]

@@ -8,15 +8,11 @@
 
 CTS_DIR       := $(FLOW_BUILD)/cts
 ROUTE_DIR     := $(FLOW_BUILD)/route
-FINAL_DIR     := $(FLOW_BUILD)/final
 
 TREE_ODB      := $(CTS_DIR)/4_1_tree.odb
 CTS_ODB       := $(CTS_DIR)/4_cts.odb
 GRT_ODB       := $(ROUTE_DIR)/5_1_grt.odb
 ROUTE_ODB     := $(ROUTE_DIR)/5_2_route.odb
-FINAL_ODB     := $(FINAL_DIR)/6_final.odb
-FINAL_DEF     := $(FINAL_DIR)/6_final.def
-FINAL_GDS     := $(FINAL_DIR)/6_final.gds
 ECO_DIR       := $(FLOW_BUILD)/eco
 ECO_ODB       := $(ECO_DIR)/6_final.odb
 ECO_DEF       := $(ECO_DIR)/6_final.def
@@ -24,7 +20,6 @@ ECO_GDS       := $(ECO_DIR)/6_final.gds
 
 CTS_REPORT    := $(CTS_DIR)/report/done
 GRT_REPORT    := $(ROUTE_DIR)/report/done
-FINAL_REPORT  := $(FINAL_DIR)/report/done
 ECO_REPORT    := $(ECO_DIR)/report/done
 
 BACKEND_TCL   := $(FLOW_COMMON) flow/backend.tcl
@@ -43,7 +38,6 @@ CTS_STAMP     := $(call content_stamp,cts,flow/cts.tcl $(BACKEND_TCL) $(FLOW_SDC
 CTSR_STAMP    := $(call content_stamp,cts_repair,flow/cts_repair.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 GRT_STAMP     := $(call content_stamp,route_global,flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 ROUTE_STAMP   := $(call content_stamp,route,flow/route.tcl $(BACKEND_TCL),$(FLOW_DONT_USE))
-FINISH_STAMP  := $(call content_stamp,finish,flow/finish.tcl $(VIEWS_TCL) $(BACKEND_TCL),$(FLOW_DONT_USE))
 ECO_REPAIR    ?= 1
 ECO_STAMP     := $(call content_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl $(VIEWS_TCL) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE) ECO_REPAIR=$(ECO_REPAIR))
 GDS_STAMP     := $(call content_stamp,gds,flow/backend.mk,$(FLOW_HOME))
@@ -55,20 +49,18 @@ define stage_reports
 	$(call run_openroad,flow/stage_report.tcl,$(dir $(1))report/$(basename $(notdir $(1)))_shift.log,STAGE_ODB=$(1) PARASITICS=$(2) REPORT_MODE=shift)
 endef
 
-.PHONY: cts route_global route finish gds eco eco_gds final backend_reports backend_clean
+.PHONY: cts route_global route eco eco_gds final backend_reports backend_clean
 
 cts: $(CTS_ODB)
 route_global: $(GRT_ODB)
 route: $(ROUTE_ODB)
-finish: $(FINAL_ODB)
-gds: $(FINAL_GDS)
 eco: $(ECO_ODB)
 eco_gds: $(ECO_GDS)
 final: $(ECO_ODB) $(ECO_GDS)
-backend_reports: $(CTS_REPORT) $(GRT_REPORT) $(FINAL_REPORT) $(ECO_REPORT)
+backend_reports: $(CTS_REPORT) $(GRT_REPORT) $(ECO_REPORT)
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing, finish
+# Clock tree, routing
 # ----------------------------------------------------------------------------
 
 $(TREE_ODB): $(PLACE_ODB) $(CTS_STAMP)
@@ -83,15 +75,11 @@ $(GRT_ODB): $(CTS_ODB) $(GRT_STAMP)
 $(ROUTE_ODB): $(GRT_ODB) $(ROUTE_STAMP)
 	$(call run_openroad,flow/route.tcl,$(ROUTE_DIR)/5_2_route.log)
 
-$(FINAL_ODB): $(ROUTE_ODB) $(FINISH_STAMP)
-	$(call run_openroad,flow/finish.tcl,$(FINAL_DIR)/6_final.log)
-
-$(FINAL_DEF): $(FINAL_ODB)
-
 # Repair on the routed database with extracted parasitics: extraction in a
-# session of its own (flow/eco_extract.tcl), then the repair and route
-# (flow/eco.tcl). The sign-off reads this stage's database.
-$(ECO_ODB): $(FINAL_ODB) $(ECO_STAMP)
+# session of its own (flow/eco_extract.tcl), then the repair, the route of
+# what it changed, and fill (flow/eco.tcl). The sign-off reads this
+# stage's database.
+$(ECO_ODB): $(ROUTE_ODB) $(ECO_STAMP)
 	$(call run_openroad,flow/eco_extract.tcl,$(ECO_DIR)/6_eco_extract.log)
 	$(call run_openroad,flow/eco.tcl,$(ECO_DIR)/6_eco.log,ECO_REPAIR=$(ECO_REPAIR))
 
@@ -124,9 +112,6 @@ define stream_gds
 	! grep -q "has no matching GDS/OAS cell\|Found orphan cell" $(1)/6_gds.log
 endef
 
-$(FINAL_GDS): $(FINAL_DEF) $(GDS_STAMP)
-	$(call stream_gds,$(FINAL_DIR))
-
 $(ECO_GDS): $(ECO_DEF) $(GDS_STAMP)
 	$(call stream_gds,$(ECO_DIR))
 
@@ -138,7 +123,7 @@ $(ECO_GDS): $(ECO_DEF) $(GDS_STAMP)
 # FLOW_THREADS, 8 by default. Results repeat at a fixed thread count.
 $(ROUTE_ODB): FLOW_THREADS := 12
 
-$(CTS_REPORT) $(GRT_REPORT) $(FINAL_REPORT) $(ECO_REPORT): FLOW_THREADS := 4
+$(CTS_REPORT) $(GRT_REPORT) $(ECO_REPORT): FLOW_THREADS := 4
 
 $(CTS_REPORT): $(CTS_ODB) $(BREPORT_STAMP)
 	$(call stage_reports,$(CTS_ODB),placement)
@@ -148,13 +133,9 @@ $(GRT_REPORT): $(GRT_ODB) $(BREPORT_STAMP)
 	$(call stage_reports,$(GRT_ODB),global_routing)
 	touch $@
 
-$(FINAL_REPORT): $(FINAL_ODB) $(BREPORT_STAMP)
-	$(call stage_reports,$(FINAL_ODB),extraction)
-	touch $@
-
 $(ECO_REPORT): $(ECO_ODB) $(BREPORT_STAMP)
 	$(call stage_reports,$(ECO_ODB),extraction)
 	touch $@
 
 backend_clean:
-	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)

@@ -18,6 +18,7 @@ proc read_constraints_with_tree {{constraints flow}} {
     if {$constraints eq "flow"} {
         read_sdc constraints/func.sdc
         unset_case_analysis [get_ports scan_en]
+        set_flow_limits
     } else {
         read_sdc constraints/$constraints.sdc
     }

@@ -87,7 +87,7 @@ proc apply_settings {{constraints flow}} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 
-    set_dont_use $::env(FLOW_DONT_USE)
+    set_dont_use [flow_dont_use]
 
     # The flow times the functional mode with scan_en left free: shift paths
     # then get hold repair, and the clock gates, whose test enable is
@@ -95,9 +95,35 @@ proc apply_settings {{constraints flow}} {
     if {$constraints eq "flow"} {
         read_sdc constraints/func.sdc
         unset_case_analysis [get_ports scan_en]
+        set_flow_limits
     } else {
         read_sdc constraints/$constraints.sdc
     }
+}
+
+# The flow's own design rule beyond the Liberty limits: at most 32 loads a
+# net, so that repair splits wide nets that span the die. On r10 a
+# placement buffer drove 73 loads and its net's slew reached 0.331 ns at
+# sign-off against 0.32, while the repair's estimate had met the limit.
+proc set_flow_limits {} {
+    set_max_fanout 32 [current_design]
+}
+
+# Cells that the stages may not use: the list given to synthesis, except
+# that the positive-edge scan flip-flops (SDFH*), which synthesis must not
+# map, may be sized once the scan stage has put them in. On r10 a scan
+# flip-flop's QN on a long net, which repair could only buffer, broke the
+# slew limit at sign-off (0.372 ns at 0.32).
+proc flow_dont_use {} {
+    set cells {}
+    foreach pattern $::env(FLOW_DONT_USE) {
+        if {$pattern eq "SDF*"} {
+            lappend cells SDFL*
+        } else {
+            lappend cells $pattern
+        }
+    }
+    return $cells
 }
 
 proc save_stage {odb} {

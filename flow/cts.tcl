@@ -29,7 +29,7 @@ puts "cts: [llength $memory_iterms] memory clock pins taken off clk"
 # Register trees
 # ----------------------------------------------------------------------------
 
-set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use [flow_dont_use]
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $root_buffer \

@@ -16,9 +16,12 @@ set branch_driver BUFx12_ASAP7_75t_L
 set branch_delay  BUFx8_ASAP7_75t_L
 
 # Memory branch at the fast corner: offset before the mean register clock
-# (luma_mc plan, section 7.1), with 5 ps kept for routing; the allowance
-# is the first guess of a branch's own delay from its tap.
-set offset_least     50.0
+# (luma_mc plan, section 7.1), with 15 ps kept for routing: on r10 the
+# routed clock wires moved the east register files' pins by up to 15 ps
+# from their global-route offsets, and 4 of 20 pins ended 37.5 to 44 ps
+# ahead. The allowance is the first guess of a branch's own delay from
+# its tap.
+set offset_least     60.0
 set branch_allowance 40.0
 set group_gap        20.0
 set repeat_length    60.0
@@ -372,7 +375,7 @@ foreach offset [group_offsets] {
 
 report_stage_slack "cts before" $report_dir/slack_before_repair.txt
 
-set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use [flow_dont_use]
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10.0 -setup_margin 0.0 -max_buffer_percent 10 -verbose
 detailed_placement

@@ -1,14 +1,18 @@
 # ============================================================================
-# eco.tcl : repair on the routed database with extracted parasitics
+# eco.tcl : repair on the routed database with extracted parasitics, fill
 # ============================================================================
-# Starts from the final database (build/.../final/6_final.odb) and its
-# extraction (eco_extract.tcl), and writes
-# build/.../eco/6_final.odb with its DEF and netlist. The stage repairs what
-# only extracted parasitics show: slew limits, hold in both modes (the scan
-# inputs' shift-mode budget included), and renames registers whose instance
-# name equals a port's name. Cells that the repair leaves alone keep their
-# places; only new and resized cells are legalized, and only their nets are
-# routed again.
+# The last stage of the base: starts from the routed database
+# (build/.../route/5_2_route.odb, before fill) and its extraction
+# (eco_extract.tcl), and writes build/.../eco/6_final.odb with its DEF and
+# netlist. The stage repairs what only extracted parasitics show: slew
+# limits, hold in both modes (the scan inputs' shift-mode budget included),
+# and renames registers whose instance name equals a port's name. Cells
+# that the repair leaves alone keep their places; only new and resized
+# cells are legalized, and only their nets are routed again. Fill is
+# placed last, after any routing: on r10 the stage started from the filled
+# database, and its detailed route stopped three times on DRT-1231 (a pin
+# without access point) at u_seq.queue[12][20]/SE, a net that it had not
+# touched.
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -19,7 +23,7 @@ set eco_dir    $build_dir/eco
 set report_dir $eco_dir/report
 file mkdir $report_dir
 
-load_stage $build_dir/final/6_final.odb
+load_stage $build_dir/route/5_2_route.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -58,7 +62,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use [flow_dont_use]
 
 # ECO_REPAIR=0 leaves out the repair: the stage then only renames, and the
 # layout stays as routed.
@@ -99,38 +103,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new or resized"
 
-# A repair that changed nothing leaves placement, wires and fill as they
-# are; only the renamed instances are written.
-if {![llength $changed]} {
-    global_route -end_incremental
-    check_supply_connections
-    write_final_views $eco_dir
-    exit
-}
-
-# Fill makes way for the new and resized cells, and is placed again after
-# the route.
-remove_fillers
-
 # Unchanged cells are locked while the placer legalizes the others.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_changed {changed is_changed} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# The nets of changed cells lose their wires and are routed again, and so
-# do the signal nets of the cells within 2 um of them: a new cell next to
-# a pin can take its access point, and the router then stops on that pin
-# (DRT-1231). On r10 the router stopped on u_seq.queue[12][20]/SE with
-# and without this. Clock nets keep their wires.
+# The signal nets of an instance, into the dict of nets to route again
 proc add_signal_nets {inst} {
     global touched
     foreach iterm [$inst getITerms] {
@@ -142,85 +131,161 @@ proc add_signal_nets {inst} {
     }
 }
 
-set margin [expr {round(2.0 * $dbu)}]
-set touched {}
-set neighbours 0
-foreach inst $changed {
-    add_signal_nets $inst
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    foreach other [$block getInsts] {
-        if {[dict exists $is_changed [$other getName]] || [[$other getMaster] isFiller]} {
+# The nets of changed cells lose their wires and are routed again, and so
+# do the signal nets of the cells within 2 um of them: a new cell next to
+# a pin can take its access point. Clock nets keep their wires.
+proc nets_to_route {changed is_changed} {
+    global touched dbu
+    set block  [ord::get_db_block]
+    set margin [expr {round(2.0 * $dbu)}]
+    set touched {}
+    set neighbours 0
+    foreach inst $changed {
+        add_signal_nets $inst
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        foreach other [$block getInsts] {
+            if {[dict exists $is_changed [$other getName]]} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+                add_signal_nets $other
+                incr neighbours
+            }
+        }
+    }
+    puts "eco: $neighbours neighbouring cells"
+    return $touched
+}
+
+proc destroy_wires {nets} {
+    foreach {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# The router's markers: one 'violation type' entry each
+proc count_markers {drc_report} {
+    set violations 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "*violation type*" $line]} {
+                incr violations
+            }
+        }
+        close $channel
+    }
+    return $violations
+}
+
+# Nets whose pins a router error names (DRT-1231 gives instance/pin)
+proc nets_in_message {message} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s]+/[A-Za-z0-9_]+} $message] {
+        set slash [string last / $word]
+        set inst  [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
             continue
         }
-        set other_box [$other getBBox]
-        if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
-            add_signal_nets $other
-            incr neighbours
+        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set nets [$net getName] $net
         }
     }
+    return $nets
 }
-puts "eco: $neighbours neighbouring cells"
-set channel [open $report_dir/changed.txt w]
-foreach inst $changed {
-    puts $channel "[$inst getName] [[$inst getMaster] getName]"
-}
-close $channel
-foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed route, antennas, fill, supplies
-# ----------------------------------------------------------------------------
 
 set drc_report $report_dir/6_eco_drc.rpt
-file delete $drc_report
-detailed_route \
-    -output_drc           $drc_report \
-    -output_maze          $report_dir/6_eco_maze.log \
-    -drc_report_iter_step 10 \
-    -verbose              1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] \n] {
-        if {[string match "*violation type*" $line]} {
-            incr violations
-        }
+if {[llength $changed]} {
+    legalize_changed $changed $is_changed
+    set channel [open $report_dir/changed.txt w]
+    foreach inst $changed {
+        puts $channel "[$inst getName] [[$inst getMaster] getName]"
     }
     close $channel
-}
-set antenna_nets [check_antennas -report_file $report_dir/antennas.txt]
-puts "eco: $violations router violations, $antenna_nets antenna nets"
-if {![design_is_routed]} {
-    error "eco: nets are left unrouted"
-}
-if {$violations || $antenna_nets} {
-    write_db $eco_dir/6_eco_unclean.odb
-    error "eco: $violations router violations ($drc_report), $antenna_nets antenna violations"
+
+    set touched [nets_to_route $changed $is_changed]
+    destroy_wires $touched
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+    # Detailed route. Where the router stops on a pin without access point
+    # (DRT-1231), that pin's net loses its wires too and the route runs
+    # again, at most twice.
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $drc_report
+        set failed [catch {
+            detailed_route \
+                -output_drc           $drc_report \
+                -output_maze          $report_dir/6_eco_maze.log \
+                -drc_report_iter_step 10 \
+                -verbose              1
+        } message]
+        if {!$failed} {
+            break
+        }
+        set blocked [nets_in_message $message]
+        puts "eco: detailed route attempt $attempt stopped: $message"
+        if {$attempt >= 3 || ![dict size $blocked]} {
+            error "eco: detailed route stopped: $message"
+        }
+        puts "eco: nets routed again: [dict keys $blocked]"
+        global_route -start_incremental
+        destroy_wires $blocked
+        global_route -end_incremental
+    }
+
+    set violations   [count_markers $drc_report]
+    set antenna_nets [check_antennas -report_file $report_dir/antennas.txt]
+    puts "eco: $violations router violations, $antenna_nets antenna nets"
+    if {![design_is_routed]} {
+        error "eco: nets are left unrouted"
+    }
+    if {$violations || $antenna_nets} {
+        write_db $eco_dir/6_eco_unclean.odb
+        error "eco: $violations router violations ($drc_report), $antenna_nets antenna violations"
+    }
+} else {
+    # Nothing changed: placement and wires stay as routed.
+    global_route -end_incremental
+    set channel [open $report_dir/changed.txt w]
+    close $channel
 }
 
+# ----------------------------------------------------------------------------
+# Fill, supplies
+# ----------------------------------------------------------------------------
+
+# Every row gap is filled, down to one site, with plain fill cells of each
+# threshold, whose implant the placer matches to the neighbours; the taps
+# stay. Decap cells are left out, since after routing their metal can
+# break spacing to wires.
 set fill_cells {}
 foreach vt $vt_tags {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_cells
 check_placement -verbose
+
+# Clock, repair and fill cells added since the grid was built
 global_connect
 check_supply_connections
 
 # ----------------------------------------------------------------------------
-# Views and report
+# Views
 # ----------------------------------------------------------------------------
 
 write_final_views $eco_dir

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_extract.tcl : parasitics of the final database for the ECO stage
+# eco_extract.tcl : parasitics of the routed database for the ECO stage
 # ============================================================================
 
 source flow/common.tcl
@@ -9,7 +9,7 @@ source flow/eco_names.tcl
 set report_dir $build_dir/eco/report
 file mkdir $report_dir
 
-load_stage $build_dir/final/6_final.odb
+load_stage $build_dir/route/5_2_route.odb
 
 set channel [open $report_dir/renamed.txt w]
 set renamed [rename_port_named_instances $channel]

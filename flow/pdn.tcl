@@ -71,8 +71,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays break the V6 and V7 spacing (45 nm) and the V8 rule.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+# The deck also wants each V6 and V7 cut as wide as the M7 or M8 wire
+# above it (V6.M7.AUX.2, V7.M8.AUX.2), which no cut in a wide strap can
+# be, so every cut there is a marker: with M7 at 5.4 um, cuts at a
+# 0.078 um pitch both ways gave 74,790 stock-rule markers against 30,985
+# with M7 at 21.6 um (r09). Cuts 0.34 um apart along the vertical M7
+# strap's width leave two a row there, and the M7 to M8 arrays keep a
+# 0.34 um pitch both ways.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.34}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

@@ -27,10 +27,11 @@ report_stage_slack "grt before" $report_dir/slack_before_repair.txt
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance with a 10% margin: on r08 two pins met the limit
-# on these estimates and missed it by 9% once extracted.
-set_dont_use $::env(FLOW_DONT_USE)
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance with a 20% margin: on r08 two pins met the limit
+# on these estimates and missed it by 9% once extracted, and on r10, with
+# a 10% margin, a scan flip-flop's output net missed it by 16%.
+set_dont_use [flow_dont_use]
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

@@ -116,10 +116,21 @@ proc chain_units {insts} {
     return $units
 }
 
+# The clock group of a unit: the net at its first flip-flop's clock pin,
+# which is the clock itself or the output of one clock gate. Before the
+# tree is built each gate drives its registers directly.
+proc clock_group {unit} {
+    set iterm [[lindex $unit 0] findITerm CLK]
+    return [[$iterm getNet] getName]
+}
+
 # The clock's units are cut into one vertical band a chain, west to east,
-# with equal flip-flop counts. Within a band the chain runs up and down
-# six columns, so that both of its ends lie low in the band, toward the
-# scan pins on the south edge.
+# with equal flip-flop counts. Within a band the chain takes one clock
+# group after the other, so that a shift hop leaves a gate's group at
+# most once: the tree balances a gated branch against the free ones only
+# coarsely, and on r10, whose chains crossed between groups at will, the
+# hold repair added 4,490 buffers, most of them on hops between gated and
+# free registers whose clocks differ by 60 to 85 ps.
 proc order_chains {units count} {
     set sorted [lsort -integer -index 0 [lmap unit $units {list [lindex [centre [lindex $unit 0]] 0] $unit}]]
     set total 0
@@ -134,13 +145,40 @@ proc order_chains {units count} {
         lappend band [lindex $item 1]
         incr filled [llength [lindex $item 1]]
         if {$filled >= ($chain_index + 1) * $total / double($count) && $chain_index < $count - 1} {
-            lappend chains [serpentine $band]
+            lappend chains [by_clock_group $band]
             set band {}
             incr chain_index
         }
     }
-    lappend chains [serpentine $band]
+    lappend chains [by_clock_group $band]
     return $chains
+}
+
+# A band's units group by group, the groups in the order of their mean
+# position along the band (west to east, then south to north), each group
+# in the serpentine below.
+proc by_clock_group {units} {
+    set members {}
+    foreach unit $units {
+        dict lappend members [clock_group $unit] $unit
+    }
+    set keyed {}
+    dict for {group group_units} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach unit $group_units {
+            lassign [centre [lindex $unit 0]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $group_units]
+        lappend keyed [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group_units]
+    }
+    set ordered {}
+    foreach item [lsort -real -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered {*}[serpentine [lindex $item 2]]
+    }
+    return $ordered
 }
 
 proc serpentine {units} {

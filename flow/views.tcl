@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : supply check and final views, shared by finish.tcl and eco.tcl
+# views.tcl : supply check and final views, used by the ECO stage (eco.tcl)
 # ============================================================================
 
 # Every power and ground pin is on a supply net; clock, repair and fill
