@@ -35,7 +35,7 @@ ASAP7_GDS     := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 # Content stamps (flow/flow.mk): a stage is redone when its scripts or
 # constraints change in content, or when the stage before it was redone.
 CTS_STAMP     := $(call content_stamp,cts,flow/cts.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
-CTSR_STAMP    := $(call content_stamp,cts_repair,flow/cts_repair.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
+CTSR_STAMP    := $(call content_stamp,cts_repair,flow/cts_repair.tcl flow/clock_balance.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 GRT_STAMP     := $(call content_stamp,route_global,flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 ROUTE_STAMP   := $(call content_stamp,route,flow/route.tcl $(BACKEND_TCL),$(FLOW_DONT_USE))
 ECO_REPAIR    ?= 1

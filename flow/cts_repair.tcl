@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_repair.tcl : memory clock branch, timing repair after the tree
+# cts_repair.tcl : gated groups, memory clock branch, timing repair after the tree
 # ============================================================================
 
 source flow/common.tcl
@@ -133,6 +133,17 @@ proc nearest_tap {group latest} {
     }
     return $best
 }
+
+# ----------------------------------------------------------------------------
+# Gated groups against the free registers
+# ----------------------------------------------------------------------------
+
+# Before the memory branch, whose offsets count from the register mean
+source flow/clock_balance.tcl
+set channel [open $report_dir/clock_balance.txt w]
+clock_balance::balance 4 40.0 $channel
+close $channel
+puts [exec cat $report_dir/clock_balance.txt]
 
 set taps [tree_taps]
 set tap_arrival {}

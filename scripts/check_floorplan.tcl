@@ -379,6 +379,37 @@ proc clock_port {iterm} {
     return unconnected
 }
 
+# Clock group of a flip-flop: the clock gate above it, through buffers, or
+# the clock port for a free register
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return "free [$bterm getName]"
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return "gate [$driver getName]"
+        } elseif {[regexp $::buffer_pattern $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return $master
+        }
+    }
+    return unconnected
+}
+
 # Scan inputs and scan_out ports that a net reaches through buffers
 proc chain_successors {net} {
     set found {}
@@ -431,8 +462,13 @@ set chain_of    {}
 set chain_faults {}
 set clock_faults {}
 set end_faults   {}
+set group_faults {}
+set group_runs   {}
 set lengths      {}
 dict for {index clock} $chain_clocks {
+    set run_group  ""
+    set left_groups {}
+    set runs 0
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         lappend chain_faults "scan_in\[$index\] missing"
@@ -461,6 +497,19 @@ dict for {index clock} $chain_clocks {
         dict set chain_of $item $index
         incr length
         set last $item
+        # A chain takes each clock group in one run: a shift hop leaves a
+        # group at most once, and never comes back to it.
+        set group [clock_group [$item findITerm CLK]]
+        if {$group ne $run_group} {
+            if {[dict exists $left_groups $group]} {
+                lappend group_faults "chain $index enters $group again at [$item getName]"
+            }
+            if {$run_group ne ""} {
+                dict set left_groups $run_group 1
+            }
+            set run_group $group
+            incr runs
+        }
         set flop_clock [clock_port [$item findITerm CLK]]
         if {$flop_clock ne $clock} {
             lappend clock_faults "[$item getName] on $flop_clock in chain $index"
@@ -472,11 +521,13 @@ dict for {index clock} $chain_clocks {
         }
     }
     lappend lengths $length
+    lappend group_runs $runs
     if {$last ne "NULL" && [dict exists $first_stages $last]} {
         lappend end_faults "chain $index ends on [$last getName]"
     }
 }
 report scan_chains [expr {![llength $chain_faults]}] "[llength $lengths] chains of [join $lengths { }]; faults: [shorten $chain_faults]"
+report scan_groups [expr {![llength $group_faults]}] "clock group runs per chain [join $group_runs { }]; [llength $group_faults] re-entries: [shorten $group_faults]"
 report scan_clocks [expr {![llength $clock_faults]}] "chains 0-7 on clk, 8 on cfg_clk; faults: [shorten $clock_faults]"
 
 set flops         0
