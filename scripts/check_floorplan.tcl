@@ -297,6 +297,8 @@ set pin_faults {}
 set pin_counts {west 0 east 0 north 0 south 0}
 set resid_top   {}
 set west_bottom {}
+set resid_bottom {}
+set west_top    {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -325,8 +327,10 @@ foreach bterm [$block getBTerms] {
         if {$edge eq "west"} {
             if {[string match resid_* $name]} {
                 lappend resid_top [$box yMax]
+                lappend resid_bottom [$box yMin]
             } else {
                 lappend west_bottom [$box yMin]
+                lappend west_top [$box yMax]
             }
         }
     }
@@ -334,13 +338,26 @@ foreach bterm [$block getBTerms] {
 }
 report pin_sides [expr {![llength $pin_faults]}] \
     "west [dict get $pin_counts west], east [dict get $pin_counts east], north [dict get $pin_counts north], south [dict get $pin_counts south]; faults: [shorten $pin_faults]"
+# The residual bus is at the south end of the west edge in the base
+# revision and at its north end in revision B (CHECK_REVISION=revb).
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base revb}} {
+    error "check_floorplan: unknown CHECK_REVISION $revision"
+}
 if {[llength $resid_top] && [llength $west_bottom]} {
-    set resid_high [tcl::mathfunc::max {*}$resid_top]
-    set other_low  [tcl::mathfunc::min {*}$west_bottom]
-    report pin_resid_south [expr {$resid_high < $other_low}] \
-        "resid_* up to y [um $resid_high] um, other west pins from y [um $other_low] um"
+    if {$revision eq "base"} {
+        set resid_high [tcl::mathfunc::max {*}$resid_top]
+        set other_low  [tcl::mathfunc::min {*}$west_bottom]
+        report pin_resid_south [expr {$resid_high < $other_low}] \
+            "resid_* up to y [um $resid_high] um, other west pins from y [um $other_low] um"
+    } else {
+        set resid_low  [tcl::mathfunc::min {*}$resid_bottom]
+        set other_high [tcl::mathfunc::max {*}$west_top]
+        report pin_resid_north [expr {$resid_low > $other_high}] \
+            "resid_* from y [um $resid_low] um, other west pins up to y [um $other_high] um"
+    }
 } else {
-    report pin_resid_south 0 "no resid_* or no other west pins found"
+    report pin_resid_$revision 0 "no resid_* or no other west pins found"
 }
 
 # ----------------------------------------------------------------------------
