@@ -146,9 +146,9 @@ proc clock_balance::move_gate {gate taps tap_slow present target reach} {
 # more than the threshold off the free registers' mean has its gate's
 # clock input moved to the tap of the free tree, near the gate, whose
 # arrival is off the present input by the group's offset: an earlier tap
-# for a late group, a later one for an early group. The reach grows with
-# each round (reach, twice the reach, ...), for gates with no fitting tap
-# nearby. Returns the last measure.
+# for a late group, a later one for an early group. The reach stays the
+# same in every round, so that a gate never takes a tap whose wire would
+# add more delay than the move removes. Returns the last measure.
 proc clock_balance::balance {rounds reach {channel stdout}} {
     variable threshold
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -169,7 +169,7 @@ proc clock_balance::balance {rounds reach {channel stdout}} {
             incr off
             set gate    [[ord::get_db_block] findInst $name]
             set present [dict get [pin_clock_arrival $name/CLK clk] slow]
-            incr moved [move_gate $gate $taps $tap_slow $present [expr {$present - $offset}] [expr {$reach * $round}]]
+            incr moved [move_gate $gate $taps $tap_slow $present [expr {$present - $offset}] $reach]
         }
         puts $channel "clock_balance: round $round, $off groups off by more than $threshold ps, $moved gates moved"
         if {$moved == 0} {
