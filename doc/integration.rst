@@ -7,56 +7,368 @@
 luma_mc integration notes
 ==========================
 
-1. Partners and resets
-======================
+luma_mc is delivered in two revisions. The base revision is the routed
+block. Revision B is an ECO on the routed base for the next top floorplan,
+which moves the memory fabric's retiming stage farther away and places the
+inverse transform above the parser (Requirements, Revision B). Both have
+the same ports, outline, supply pins, clock tree, memory placement and
+function. Ports, formats and registers are specified in the interface
+document ("luma_mc interface"), and the function, floorplan and clocking
+in the plan.
 
-The command source, the fetch fabric and the residual source are in
-the clk domain and must be reset with rst_n. After rst_n the block has
-no outstanding fetch request and no residual beat, so a partner that
-keeps a beat or a response from before the reset puts the streams out
-of step. The register port master runs on cfg_clk and may be reset
-alone; it then checks a write that was cut by the reset by reading it
-back (interface, section 7.2).
+Each figure names its run. Most are from run r10 (runs/runs.rst, sections
+2.13 and 2.15), which a later run will replace. Run r10 is not signed off,
+since slew stayed over 0.32 ns on 3 pins at SS and 17 at FF (SIGNOFF
+OPEN). Revision B is not yet built, so none of its figures is measured.
 
-2. Residual source
-==================
+1. Revisions
+============
+
+The top uses the base revision with its present floorplan, and revision B
+once the fabric team approves the new floorplan (Requirements, Revision
+B). Every view comes from the chosen revision's folder (section 10), and
+the views of the two revisions must not be mixed. The following table
+lists what differs between the revisions.
+
+===================  ==========================  ==================================
+item                 base                        revision B
+===================  ==========================  ==================================
+fetch_rsp_* budget   337 ps                      438 ps (inputs and fetch_rsp_ready)
+pix_* budget         337 ps                      421 ps
+residual pins (38)   south end of the west edge  north end of the west edge
+                     (section 2.2)               (section 2.3)
+cells                as routed                   buffers and resized cells on the
+                                                 residual, fetch response and pixel
+                                                 paths, at most 4% of the base's
+                                                 cells added, resized or moved
+===================  ==========================  ==================================
+
+Everything else is frozen. No clock buffer or gate is added, moved or
+resized, every clock net keeps its driver and sinks, the 16 memories keep
+their places and orientations, no cell of the base moves, and no register
+is resized. The netlist stays equivalent to the frozen RTL, so the latency
+of 14 cycles holds (interface, section 5). All other budgets stay, the
+residual's 295 ps included. The 4% counts against the base's standard
+cells that have a timing view, and the touched share is not yet measured.
+
+2. Pins
+=======
+
+2.1 Placement rule
+------------------
+
+flow/floorplan.tcl places the pins by interface, in groups in the order of
+the interface document's port table, and derives every position from the
+die and core. Pins on the west and east edges are on M4, those on the
+north and south edges on M5. Each pin shape is 0.024 um wide and reaches
+0.2 um into the die. Pins of a group stand 0.288 um apart (six tracks),
+and groups on one edge are 2.88 um apart. Groups run north to south on the
+west and east edges and west to east on the north and south edges. The pin
+placer then puts each pin on the nearest track of its layer, at most
+0.024 um from the script's position.
+
+Within a group the named pins come in the listed order (cmd_valid,
+cmd_ready, then cmd_data). The bits of a bus do not follow their index,
+because the script sorts the tool's port handles and not their names, so
+the place of each bit is given by the LEF view.
+
+2.2 Pin map
+-----------
+
+The following table gives each group with the script's positions on the
+die of run r10 (265.68 x 132.84 um), whose height is H and width W.
+
+=========  =========  ====  =====================  =======================  ==================
+edge       group      pins  order                  rule                     r10 position (um)
+=========  =========  ====  =====================  =======================  ==================
+west, M4   cmd        66    valid, ready, data     the three groups         y 104.72 to 86.00
+west, M4   fetch_req  46    valid, ready, data     together centred on      y 82.84 to 69.88
+west, M4   fetch_rsp  134   valid, ready, data,    H/2                      y 66.71 to 28.40
+                            tag
+west, M4   resid      38    valid, ready, data     top pin 38 pitches       y 12.02 to 1.37
+                                                   above the core's south
+                                                   edge (y 1.08)
+east, M4   pix        49    valid, data, pos       centred on H/2           y 73.48 to 59.65
+north, M5  cfg        75    req, we, addr, wdata,  centred over the         x 192.46 to 213.77
+                            rdata, ack             datapath (x 155.92 to
+                                                   250.60)
+south, M5  clocks,    23    scan_in, rst_n,        clk at W/2               x 129.38 to 135.72
+           resets,          cfg_rst_n, cfg_clk,
+           scan             clk, scan_en,
+                            scan_out
+=========  =========  ====  =====================  =======================  ==================
+
+On the south edge, scan_in takes x 129.38 to 131.69, rst_n 131.98,
+cfg_rst_n 132.26, cfg_clk 132.55, clk 132.84, scan_en 133.13 and scan_out
+133.42 to 135.72. The die follows the synthesized area (plan, section 8.1),
+so every position but the residual group's moves with it in a later run.
+
+2.3 Revision B residual pins
+----------------------------
+
+The revision B stage (flow/revb.tcl) moves the 38 residual pins by one
+offset and keeps their layer (M4), order and pitch. After the move the
+northmost pin stands as far below the die's north edge as the southmost
+pin stood above its south edge, with the offset rounded down to the M4
+track pitch (0.048 um). The stage stops if another west pin lies in the
+new span. On the r10 die the offset is 119.47 um, which puts the pins at
+y 131.48 (resid_valid) to 120.83 um, 16 um north of cmd_valid. These
+positions are computed from the rule, since revision B is not yet built.
+
+3. Clocks
+=========
+
+The clocks of the constraints are listed in the following table. Each is
+named after its pin, clk and cfg_clk are asynchronous, and scan_en sets
+the mode (0 in func, 1 in shift).
+
+=========  ==================  ===============  =======================
+clock      func period         shift period     uncertainty setup, hold
+=========  ==================  ===============  =======================
+clk        842 ps (1.188 GHz)  10 ns (100 MHz)  25 ps, 8 ps
+cfg_clk    10 ns (100 MHz)     10 ns (100 MHz)  25 ps, 8 ps
+=========  ==================  ===============  =======================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF
+(0.77 V, 0 C) for hold, with 5% early and late derates on cells and nets.
+
+Both clocks enter at the south edge, where a BUFx12 at each clock pin
+drives its tree of BUFx8 and BUFx12. The 20 memory clock pins hang on an
+early branch, designed to arrive at least 45 ps before the register mean
+at FF (plan, sections 7.1 and 8.3). cfg_clk drives only the register port's
+handshake registers at the north edge.
+
+The following table gives the insertion delay of run r10 from each clock
+pin, midway between early and late arrival, with the 5% derates and the
+constraints' BUFx2 driver on the pin (runs/excerpts/r10_clock_report.txt).
+
+=======  =========  ======  =====  ========  =========  ========  =========
+clock    sinks      corner  count  min (ps)  mean (ps)  max (ps)  skew (ps)
+=======  =========  ======  =====  ========  =========  ========  =========
+clk      registers  SS      11612  291.7     323.3      367.5     75.8
+clk      registers  FF      11612  172.7     195.7      219.4     46.8
+clk      memories   SS      20     235.4     244.7      269.5     34.1
+clk      memories   FF      20     142.6     147.1      158.2     15.7
+cfg_clk  registers  SS      83     152.6     154.9      157.2     4.6
+cfg_clk  registers  FF      83     96.1      98.7       101.1     5.0
+=======  =========  ======  =====  ========  =========  ========  =========
+
+The TT corner is not timed, so its insertion delay is not measured, and
+revision B's insertion delays, on the same tree, are not yet measured.
+Because the port budgets count from the register mean (section 4), the
+top balances its partner registers against that mean (r10: 323.3 ps at SS
+and 195.7 ps at FF after the clk pin) and not against the pin. The Liberty
+views give these delays as the clock tree paths of clk and cfg_clk.
+
+4. Port budgets
+===============
+
+4.1 Reference
+-------------
+
+constraints/common.sdc sets each budget as an input or output delay
+against the register clock pin nearest the register mean of the port's
+clock at both corners (-reference_pin, from the sign-off command's
+procedure at_mean_arrival). A budget therefore counts from the mean clock
+arrival at the registers, not from the clock pin, and from the ideal edge
+before the tree is built. An input budget is the latest time after that
+arrival at which the data stands at the pin. An output budget is the time
+left outside the pin before the next edge, so the output is valid at the
+pin by the period less the budget and the setup uncertainty. Every minimum
+delay is 0 ps.
+
+4.2 Functional ports
+--------------------
+
+The budgets of both revisions are listed in the following table
+(Requirements, Targets and Revision B). Each ready carries its channel's
+figure and runs the other way (in for fetch_req_ready, out for the rest).
+
+==================================================  =======  ==========  =======
+ports                                               base     revision B  clock
+==================================================  =======  ==========  =======
+cmd_valid, cmd_data (in), cmd_ready                 295 ps   295 ps      clk
+fetch_req_valid, fetch_req_data (out),              379 ps   379 ps      clk
+fetch_req_ready
+fetch_rsp_valid, fetch_rsp_data, fetch_rsp_tag      337 ps   438 ps      clk
+(in), fetch_rsp_ready
+resid_valid, resid_data (in), resid_ready           295 ps   295 ps      clk
+pix_valid, pix_data, pix_pos (out)                  337 ps   421 ps      clk
+cfg_req, cfg_we, cfg_addr, cfg_wdata (in)           5 ns     5 ns        cfg_clk
+cfg_rdata, cfg_ack (out)                            5 ns     5 ns        cfg_clk
+==================================================  =======  ==========  =======
+
+Run r10 met the base budgets. Its sign-off timing check passed in both
+modes at SS and FF (setup +12.5 ps, hold +2.0 ps), and the flow's worst
+setup path starts at resid_valid (+12.8 ps at SS). Revision B's budgets
+are not yet timed on a layout.
+
+4.3 Other constraints
+---------------------
+
+* The scan ports have half the shift period (5 ns) in shift mode, against
+  clk for chains 0 to 7 and cfg_clk for chain 8. Outside its mode a port
+  is bounded at 5 ns from or to the pin, without a hold check.
+* rst_n is bounded at one clk period (842 ps in func, 10 ns in shift) from
+  the pin to its synchronizer and gates (section 5), cfg_rst_n at 10 ns.
+  Neither has a hold check, since release is synchronized.
+* Paths between clk and cfg_clk are bounded at one clk period, without a
+  hold check. The top treats the two clocks as asynchronous.
+* Sign-off drives every input with BUFx2_ASAP7_75t_R and loads every
+  output with 4 fF. The Liberty views leave that driver out, so the top's
+  own drivers and loads apply.
+
+5. Resets
+=========
+
+rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Both are
+active low, asserted asynchronously and released through a two-flop
+synchronizer of their own domain (lmc_rst_sync, flip-flops with an
+asynchronous clear, off the scan chains). The domain's other flip-flops
+that have a reset take it synchronously from the synchronizer, so the
+domain's clock must run across the release. cmd_ready, fetch_rsp_ready,
+resid_ready, fetch_req_valid and pix_valid pass one AND gate with the raw
+rst_n, and cfg_ack one with the raw cfg_rst_n, so the top sees a
+combinational path from each reset pin to them. The rst_n outputs are low
+from the falling edge of rst_n until two clk edges after it rises
+(interface, section 7.1), and cfg_ack is low from the falling edge of
+cfg_rst_n (interface, section 7.2). In shift mode scan_en bypasses both
+synchronizers.
+
+A reset of one domain leaves the other running. The command source, the
+fetch fabric and the residual source are in the clk domain and must be
+reset with rst_n. After rst_n the block has no outstanding fetch request
+and no residual beat, so a partner that keeps a beat or a response from
+before the reset puts the streams out of step. The register port master
+runs on cfg_clk and may be reset alone. It then checks a write that was
+cut by the reset by reading it back (interface, section 7.2).
+
+6. Partners
+===========
 
 The residual port carries one macroblock's samples in east-port order,
 partition by partition and strip by strip (interface, section 4), and
-exactly 64 beats for every macroblock. An inverse transform that emits
-4x4 blocks in coding order needs its own reorder buffer of one
-macroblock ahead of this port. The bus has no start-of-macroblock
-marker: alignment rests on the 64-beat rule and on the reset rule of
-section 1.
+exactly 64 beats for every macroblock. An inverse transform that emits 4x4
+blocks in coding order needs its own reorder buffer of one macroblock
+ahead of this port. The bus has no start-of-macroblock marker, so its
+alignment rests on the 64-beat rule and on the reset rule of section 5.
 
-3. Fetch fabric
-===============
+The fetch fabric answers every request, also one that reaches past the
+picture's edges, keeps the beats of one tag in order, and may interleave
+tags. A half fill is 80 requests (64 pixel lines of 4 beats and 16 record
+rows of 6 beats, 352 beats). The block keeps at most 16 requests in
+flight, which sustains one beat a cycle at a fetch latency of 40 cycles.
 
-The fabric answers every request, also where it reaches past the
-picture's edges, keeps the beats of one tag in order, and may
-interleave tags. A half fill is 80 requests (64 pixel lines of 4 beats
-and 16 record rows of 6 beats, 352 beats). The block keeps at most 16
-requests in flight; at a latency of 40 cycles this sustains one beat a
-cycle.
+The pixel port has no ready. The deblocker takes a beat in every cycle in
+which pix_valid is high, 14 cycles after the tile-memory read of the last
+stored row that the beat needs (interface, section 5).
 
-4. Pins and timing
+7. Scan
+=======
+
+The block has nine chains, from scan_in[k] to scan_out[k]. Chains 0 to 7
+shift on clk and chain 8 on cfg_clk. scan_en is the shift enable of every
+scan flip-flop and the test enable of every clock gate, and it bypasses
+both reset synchronizers. The block has no test_mode pin, so scan_en is
+its only test control, and capture runs with scan_en low at the functional
+clocks. In shift both clocks run at 10 ns. The flush simulation (make
+scan-flush) runs them in phase, changes scan_in and samples scan_out at
+the falling edge, and holds both resets inactive. Every flip-flop but the four reset synchronizer stages is a scan flip-flop
+(SDFH), whose only output is QN, so each inverts and a chain of odd length
+returns the complement of its input. A synchronizer's first stage is
+always followed by its second on a chain.
+
+flow/scan_stitch.tcl cuts the clk flip-flops, sorted by x, into 8 vertical
+bands of equal flip-flop count, west to east. A synchronizer pair counts
+as one unit, so a band may take one more. Within a band the chain takes
+one clock gate's group after the other, each in a serpentine over six
+columns. Chain 8 holds every scan flip-flop on cfg_clk. The last recorded
+lengths are those of run r05 (runs/excerpts/r05_check_floorplan.txt),
+1,392 or 1,393 on chains 0 to 7 and 84 on chain 8. Run r10 did not record
+its chain lengths. The RTL ties scan_out low, and the chains exist only in
+the netlist that the flow writes.
+
+8. Supplies and IR drop
+=======================
+
+The block's supply pins are its M9 straps, VDD and VSS, which run north to
+south over the core. They are 1.6 um wide, with VSS 1.6 um beyond each
+VDD, in pairs at a 21.6 um pitch centred on the core (plan, section 8.2),
+12 pairs on the die of r10. M8 carries power only, and signals use M2 to
+M7. The top connects its grid to these straps and routes nothing across
+the block, since the LEF view blocks every layer that holds a shape.
+
+The static IR drop may be at most 3% per rail (Requirements, Targets), and
+the drops of the levels add. Run r10's sign-off measured the block alone,
+with ideal supplies at its 12 M9 pin shapes per rail, at the bench
+workload's power at TT (124.1 mW). The following table gives the block's
+share and what remains for the chip's grid.
+
+====  ====================================  ========================
+rail  block drop, r10                       left for the chip's grid
+====  ====================================  ========================
+VDD   1.92% (13.5 mV at u_comb.u_resid_0)   1.08%
+VSS   1.97% (13.8 mV)                       1.03%
+====  ====================================  ========================
+
+These figures are estimates, because the memories' power is the figure of
+the Requirements (2.0, 1.2, 1.5 and 1.0 mW by memory kind) and the
+activity comes from a simulation without cell delays. Revision B's IR drop
+is not yet measured.
+
+9. Memory timing models
+=======================
+
+The 16 memories (fakeram_256x64, fakeram7_256x34, fakeregfile_64x64 and
+fakeregfile_32x46) have a typical-only timing view, which the flow and
+sign-off use at every corner. The constraints derate their cell delays by
+10% (0.90 early, 1.10 late), and their 50 ps setup and hold apply at every
+corner. Every figure that rests on these models is an estimate, that is
+the slack of paths that touch a memory, the memory clock offsets and input
+hold (r10 at FF: 37.5 to 53.1 ps ahead of the register mean, 4 of 20 pins
+below 45 ps, write data holding by 9.5 ps), and the power and IR drop of
+section 8. No port path passes through a memory, since every memory input
+comes from a register and every output goes to a capture register (plan,
+sections 5.2 and 6). DRC and LVS take the memories as their LEF pins,
+because the kit has no layout for them.
+
+10. Hand-off views
 ==================
 
-The pins are grouped by interface: cmd, fetch_req, fetch_rsp and, at
-the south end, resid on the west edge (M4); pix on the east edge (M4);
-cfg on the north edge (M5); clocks, resets and scan on the south edge
-(M5). Port budgets are given in the plan, section 9, and count from the
-mean clock arrival at the port registers. Every port is a register at
-the pin, except the readies, the outgoing valids and cfg_ack, which pass
-one AND gate with their domain's reset pin.
+``make views`` builds the views of one revision (REVISION=base, the
+default, or REVISION=revb), and ``make handoff`` builds both, as
+flow/handoff.mk defines them, from build/luma_mc/eco/6_final.odb (base) and
+build/luma_mc/revb/6_final.odb (revision B). They are written to
+build/luma_mc/views/<revision>/, with checks and logs in check/ and log/
+below it. scripts/handoff_views.py checks each view against the database's
+ports and nets, and a view that fails its check is deleted. No views of
+either revision have been built yet. The following table lists the files
+of each revision's folder.
 
-Revision B raises the fetch response input delay to 438 ps and the
-pixel output delay to 421 ps, and moves the 38 residual pins to the
-north end of the west edge. The port registers stay in place.
+========================  ==================================================
+file                      content
+========================  ==================================================
+luma_mc.gds               the revision's final GDS, with the kit's standard
+                          cells merged and the memories as empty cells of
+                          their macro names
+luma_mc.lef               abstract with the outline, the signal pins on M4
+                          and M5, VDD and VSS as M9 pins, and every layer
+                          that holds a shape blocked over the outline
+luma_mc.v                 final netlist with scan chains, clock tree and
+                          repair cells, without fill and tap cells
+luma_mc_SS.spef, _TT,     parasitics of one extraction, with a header that
+_FF                       says so, since the platform has one extraction
+                          rules file
+luma_mc_SS.lib, _TT,      timing model of one corner, each written in its
+_FF                       own session with that corner's libraries alone,
+                          from the revision's func constraints without
+                          set_driving_cell, read after the tree, with VDD
+                          and VSS as pg_pin and clock tree paths for both
+                          clocks
+luma_mc_func.sdc,         constraints of each mode, written after the tree,
+luma_mc_shift.sdc         so that every budget names its reference register
+========================  ==================================================
 
-5. Power
-========
-
-The block's supply pins are its M9 straps (VDD and VSS). The chip's
-grid must connect to them from above; the static drop budget of the
-block is 3% per rail, shared with the levels above it.
+Revision B adds the list of instances that its ECO touched and the
+comparison of its clock tree with the base's, which its stage writes to
+runs/revb/.
