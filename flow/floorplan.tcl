@@ -73,6 +73,15 @@ if {$die_height < $height_min} {
 }
 set core_height [snap_up [expr {$die_height - 2.0 * $core_margin}] [expr {2.0 * $row_height}]]
 set die_height  [expr {$core_height + 2.0 * $core_margin}]
+puts [format "floorplan: die height from the cell area %.3f um" $die_height]
+
+# The outline was fixed at RTL freeze (the specification's outline goal:
+# 265.68 x 132.84 um, at most 35,300 um2), so the die no longer follows the
+# synthesized area: a netlist that grew since then raises the utilization
+# instead, which the floorplan report prints below.
+set die_height_frozen 132.84
+set core_height [expr {$die_height_frozen - 2.0 * $core_margin}]
+set die_height  $die_height_frozen
 set die_width   [expr {2.0 * $die_height}]
 set core_width  [snap_down [expr {$die_width - 2.0 * $core_margin}] $site_width]
 set channel     [expr {$core_height - 2.0 * $macro_height}]
