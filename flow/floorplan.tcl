@@ -275,19 +275,24 @@ if {$illegal} {
 # ----------------------------------------------------------------------------
 
 # Pins of one interface stay together in the order of the interface
-# document, at six tracks of pitch on M4 (west, east) or M5 (north, south).
+# document, each bus from bit 0 (north end of the west and east edges, west
+# end of the north and south edges) upwards, at six tracks of pitch on M4 (west, east) or M5 (north, south).
 set pin_pitch 0.288
 set group_gap 2.88
 
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
-        set matched [lsort -dictionary [get_ports $pattern]]
+        set matched {}
+        foreach port [get_ports -quiet $pattern] {
+            lappend matched [get_full_name $port]
+        }
         if {![llength $matched]} {
             error "floorplan: no port matches $pattern"
         }
-        foreach port $matched {
-            lappend names [get_full_name $port]
+        # By name, so that a bus runs from bit 0 upwards
+        foreach name [lsort -dictionary $matched] {
+            lappend names $name
         }
     }
     return $names
