@@ -30,6 +30,7 @@ test: model-test bench
 include model/model.mk
 include flow/flow.mk
 -include flow/backend.mk
+include flow/revb.mk
 include flow/check.mk
 include flow/tests.mk
 
