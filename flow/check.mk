@@ -40,3 +40,19 @@ project-checks: $(CHECKS_REPORT) $(PLACE_ODB) scripts/check_memory_clock.py
 	cp $(dir $(CHECKS_ODB))report/6_final_clock_report.txt $(CHECKS_DIR)/clock_report.txt
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(dir $(CHECKS_ODB))6_final.v SCAN_DIR=$(CHECKS_DIR)/scantest
 	$(MAKE) --no-print-directory xprop XPROP_DIR=$(CHECKS_DIR)/xprop
+
+# ----------------------------------------------------------------------------
+# Residual pin trial: revision B's residual pins on the base at global route
+# ----------------------------------------------------------------------------
+
+# The base after the clock tree, routed globally once with its own pins and
+# once with the residual bus at its revision B place, nothing else changed;
+# each session writes the worst slack of every port group at both corners.
+TRIAL_DIR := $(FLOW_BUILD)/trial
+
+.PHONY: resid-trial
+
+resid-trial: FLOW_THREADS := 4
+resid-trial: $(CTS_ODB)
+	$(call run_openroad,flow/resid_trial.tcl,$(TRIAL_DIR)/base/trial.log,TRIAL_MOVE=0 TRIAL_DIR=$(TRIAL_DIR)/base)
+	$(call run_openroad,flow/resid_trial.tcl,$(TRIAL_DIR)/moved/trial.log,TRIAL_MOVE=1 TRIAL_DIR=$(TRIAL_DIR)/moved)
