@@ -360,6 +360,40 @@ if {[llength $resid_top] && [llength $west_bottom]} {
     report pin_resid_$revision 0 "no resid_* or no other west pins found"
 }
 
+# Each bus runs from bit 0 in steps of one bit: north to south on the west
+# and east edges, west to east on the north and south edges.
+set buses {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(.+)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$box eq ""} {
+        continue
+    }
+    set edge [pin_edge $box]
+    if {$edge in {west east}} {
+        set along [expr {-[$box yMin]}]
+    } else {
+        set along [$box xMin]
+    }
+    dict lappend buses $bus [list $bit $along]
+}
+set order_faults {}
+dict for {bus bits} $buses {
+    set previous ""
+    foreach entry [lsort -integer -index 0 $bits] {
+        lassign $entry bit along
+        if {$previous ne "" && $along <= $previous} {
+            lappend order_faults "$bus\[$bit\]"
+            break
+        }
+        set previous $along
+    }
+}
+report pin_order [expr {[dict size $buses] > 0 && ![llength $order_faults]}] \
+    "[dict size $buses] buses, out of bit order: [shorten $order_faults]"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
