@@ -34,6 +34,7 @@ include flow/revb.mk
 include flow/handoff.mk
 include flow/check.mk
 include flow/tests.mk
+include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
