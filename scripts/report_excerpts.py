@@ -4,7 +4,7 @@
 # ============================================================================
 """Writes the committed excerpts of one sign-off run's output folder:
 timing_MODE_CORNER.txt (worst setup and hold paths of each path group, as
-the run's setup.rpt and hold.rpt list them) for both modes at SS and FF, and
+the run's setup.rpt and hold.rpt list them) for each mode at SS and FF, and
 ir.txt (the IR and EM sections of each supply's analysis log). A missing
 file, report section or unparsed path fails."""
 
@@ -14,7 +14,6 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 SUPPLIES = ("VDD", "VSS")
 GENERATOR = "scripts/report_excerpts.py"
@@ -131,6 +130,17 @@ def ir_excerpt(folder, report):
     return lines
 
 
+def run_modes(folder):
+    """The modes that the run timed, one folder each under timing/"""
+    path = f"{folder}/timing"
+    if not os.path.isdir(path):
+        raise ExcerptError(f"{path} is missing")
+    modes = sorted(name for name in os.listdir(path) if os.path.isdir(os.path.join(path, name)))
+    if not modes:
+        raise ExcerptError(f"{path} holds no mode")
+    return modes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff_folder", help="the run's output folder, build/signoff/NAME")
@@ -140,7 +150,7 @@ def main():
     try:
         report = json.loads(read(f"{folder}/report.json"))
         excerpts = {f"timing_{mode}_{corner}.txt": timing_excerpt(folder, report, mode, corner)
-                    for mode in MODES for corner in CORNERS}
+                    for mode in run_modes(folder) for corner in CORNERS}
         excerpts["ir.txt"] = ir_excerpt(folder, report)
     except (ExcerptError, KeyError, ValueError) as error:
         print(f"FAIL excerpts: {error}")
