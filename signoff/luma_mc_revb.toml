@@ -28,8 +28,12 @@ start  = "$build/eco/6_final.odb"
 keep   = ["logic", "ports", "clock_tree", "outline", "placement"]
 reason = "revision B changes port budgets and the residual pins only (Requirements, Revision B)"
 
-# Revision B's port budgets (Requirements, Revision B). They are tighter
-# than the base's entries of the same ports in the locked limits.
+# Revision B's port budgets (Requirements, Revision B). These entries do
+# not bind: for each key the first matching entry binds, and the locked
+# limits' fetch_rsp_* and pix_* entries (0.337 ns) come first. A revision B
+# run with the base budgets in its functional SDC passed the sdc check.
+# Renaming the mode to func_revb made these entries bind, but left the
+# locked func entries matching no mode, which the sdc check fails.
 [[timing.port]]
 name      = "fetch_rsp_*"
 modes     = ["func"]
