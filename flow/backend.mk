@@ -119,9 +119,13 @@ $(ECO_GDS): $(ECO_DEF) $(GDS_STAMP)
 # Reports
 # ----------------------------------------------------------------------------
 
-# Detailed routing runs on 12 threads (about 27 GB); the other stages on
-# FLOW_THREADS, 8 by default. Results repeat at a fixed thread count.
-$(ROUTE_ODB): FLOW_THREADS := 12
+# Results repeat at a fixed thread count, so each layout stage names its
+# own: the stages from the floorplan to detailed routing run on 12 threads
+# (detailed routing takes about 27 GB), the ECO stage on 8 and the stage
+# reports on 4. A FLOW_THREADS given on make's command line (CI's placement)
+# overrides them.
+$(FLOORPLAN_ODB) $(PDN_ODB) $(GPL_ODB) $(SCAN_ODB) $(PLACE_ODB) $(TREE_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB): FLOW_THREADS := 12
+$(ECO_ODB): FLOW_THREADS := 8
 
 $(CTS_REPORT) $(GRT_REPORT) $(ECO_REPORT): FLOW_THREADS := 4
 

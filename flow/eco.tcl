@@ -64,15 +64,88 @@ global_route -start_incremental
 
 set_dont_use [flow_dont_use]
 
+# ----------------------------------------------------------------------------
+# Slew by threshold flavour
+# ----------------------------------------------------------------------------
+
+set eco_slew_margin 10
+
+# The flavour of a master name (the last field: L, R or SL), and the name
+# without it
+proc master_flavour {name} {
+    return [lindex [split $name _] end]
+}
+proc flavour_base {name} {
+    return [join [lrange [split $name _] 0 end-1] _]
+}
+
+# Each driver of a net over the tightened limit takes the next faster
+# flavour (R, then L, then SL) while one is left and the net stays over;
+# returns the number of swaps.
+proc swap_slew_drivers {margin} {
+    set limit [expr {320.0 * (100.0 - $margin) / 100.0}]
+    set db    [ord::get_db]
+    set order {R L SL}
+    set swaps 0
+    for {set round 1} {$round <= 2} {incr round} {
+        set drivers {}
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+            }
+        }
+        puts "eco: slew round $round, [dict size $drivers] drivers of load pins over [format %.1f $limit] ps"
+        if {![dict size $drivers]} {
+            break
+        }
+        foreach {name slew} $drivers {
+            set inst   [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            set index  [lsearch -exact $order [master_flavour $master]]
+            if {$index < 0 || $index == [llength $order] - 1} {
+                puts "eco: $name ($master) has no faster flavour"
+                continue
+            }
+            set faster [flavour_base $master]_[lindex $order [expr {$index + 1}]]
+            set new [$db findMaster $faster]
+            if {$new eq "NULL" || [$new getWidth] != [[$inst getMaster] getWidth]} {
+                puts "eco: $name ($master) has no faster flavour of the same width"
+                continue
+            }
+            puts [format "eco: %s %s -> %s (load slew %.1f ps)" $name $master $faster $slew]
+            $inst swapMaster $new
+            incr swaps
+        }
+    }
+    puts "eco: $swaps threshold flavour swaps for slew"
+    return $swaps
+}
+
 # ECO_REPAIR=0 leaves out the repair: the stage then only renames, and the
 # layout stays as routed.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 puts "eco: repair [expr {$repair ? "on" : "off"}]"
 if {$repair} {
 
-    # Slew and capacitance limits, with the margin that extraction lacks
-    # against sign-off's own extraction
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    # Slew, with the margin that extraction lacks against sign-off's own
+    # extraction, is first mended by a faster threshold flavour of each
+    # driver: the flavours share one footprint and pin shapes, so the
+    # layout keeps its wires (r11: a detailed route after one new buffer
+    # stalled at 566 markers). What a swap does not mend is left to
+    # repair_design, which buffers and so needs the route below.
+    swap_slew_drivers $eco_slew_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin 10 -verbose
 
     # Scan inputs carry a hold budget in shift mode only (zero at the mean
     # clock arrival), as in the global-route stage.
@@ -92,15 +165,30 @@ if {$repair} {
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
 
+# A cell that only took another threshold flavour keeps its place and its
+# wires; new cells and cells of another size are placed and routed again.
 set changed {}
 set is_changed {}
+set swapped {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-        dict set is_changed $name 1
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $master} {
+        continue
     }
+    if {[dict exists $before $name] && [flavour_base [dict get $before $name]] eq [flavour_base $master]} {
+        lappend swapped "$name [dict get $before $name] $master"
+        continue
+    }
+    lappend changed $inst
+    dict set is_changed $name 1
 }
+set channel [open $report_dir/swapped.txt w]
+foreach line $swapped {
+    puts $channel $line
+}
+close $channel
+puts "eco: [llength $swapped] cells took another threshold flavour ($report_dir/swapped.txt)"
 puts "eco: [llength $changed] cells new or resized"
 
 # Unchanged cells are locked while the placer legalizes the others.
