@@ -102,9 +102,24 @@ if {[catch {exec [info nameofexecutable] -exit -no_init scripts/utilization.tcl 
     set low   [expr {$fixed + (52.0 - $fixed) / $growth_limit}]
     set high  52.0
     set needed [expr {(52.0 - $fixed) / ($utilization - $fixed)}]
-    report utilization [expr {$utilization >= $low && $utilization <= $high}] \
-        [format "%.2f%% placed (band %.2f .. %.2f%%), 52%% routed needs %.2fx standard cell area" \
-            $utilization $low $high $needed]
+    # A routed database (any signal net with wires) is held to the
+    # specification's 52% itself, to the whole percent: from 51.5 up to
+    # but not including 52.5%.
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        report utilization [expr {$utilization >= 51.5 && $utilization < 52.5}] \
+            [format "%.2f%% routed (52%% to the whole percent: 51.50 .. 52.49%%)" $utilization]
+    } else {
+        report utilization [expr {$utilization >= $low && $utilization <= $high}] \
+            [format "%.2f%% placed (band %.2f .. %.2f%%), 52%% routed needs %.2fx standard cell area" \
+                $utilization $low $high $needed]
+    }
 }
 
 # ----------------------------------------------------------------------------
