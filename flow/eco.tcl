@@ -60,8 +60,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-
 set_dont_use [flow_dont_use]
 
 # ----------------------------------------------------------------------------
@@ -144,7 +142,11 @@ if {$repair} {
     # layout keeps its wires (r11: a detailed route after one new buffer
     # stalled at 566 markers). What a swap does not mend is left to
     # repair_design, which buffers and so needs the route below.
+    # The swap comes before the incremental global route opens: a master
+    # swapped inside it marks the cell's nets dirty, and closing it then
+    # destroys their wires (r11: three nets left open at sign-off's LVS).
     swap_slew_drivers $eco_slew_margin
+    global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin 10 -verbose
 
     # Scan inputs carry a hold budget in shift mode only (zero at the mean
@@ -159,6 +161,8 @@ if {$repair} {
     # for the router.
     repair_timing -hold -hold_margin 0.0 -setup_margin 0.0 -max_buffer_percent 1 -verbose
 
+} else {
+    global_route -start_incremental
 }
 
 # ----------------------------------------------------------------------------
@@ -349,6 +353,9 @@ if {[llength $changed]} {
 } else {
     # Nothing changed: placement and wires stay as routed.
     global_route -end_incremental
+    if {![design_is_routed]} {
+        error "eco: nets lost their wires though no cell was placed or routed again"
+    }
     set channel [open $report_dir/changed.txt w]
     close $channel
 }
