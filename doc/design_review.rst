@@ -145,7 +145,24 @@ memory hold (r10)           worst hold slack at FF: write data +9.5 ps (848
                             pins), address +13.5 ps (140), enable +30.2 ps
                             (32); at SS +54.0, +65.1 and +88.2 ps; the 220
                             write-mask pins are tied
+routed database (r11)       SIGNOFF PASS from an empty build (commit
+                            f1077ff): setup +17.7 ps, hold +2.6 ps, IR 2.38%
+                            and 2.36%, 52.17% utilization
+memory clock (r11)          54.7 to 64.9 ps ahead of the register mean at FF;
+                            hold at FF: write data +24.8 ps, address
+                            +32.9 ps, enable +34.4 ps
+residual pin trial (r11)    residual inputs +241.2 ps at SS with the base
+                            pins, +123.6 ps with revision B's pins, at
+                            global route without repair
 ==========================  ===================================================
+
+R8 and R9 stand as on r10 and pass again on r11 (memory input hold at FF
++24.8 ps or more by class; utilization 52.17% on the fixed outline). R10
+is not built as revision B yet, but its premise holds on the base: with
+every input pin straight into a port register (I1), the residual pins at
+revision B's place leave +123.6 ps of setup at global route.
+
+The r10 figures below stand as recorded then.
 
 R8 passes: on r10 the sign-off command's hold check passes at SS and FF
 in both modes, and the stage report of the ECO database
@@ -154,3 +171,57 @@ memory input, every class positive at both corners. R9 passes at 51.94%,
 the plan's 52% to the percent, with the die sized from the growth
 measured at r05. R10 is a revision B item, and revision B is not built
 yet.
+
+4. Faults found in the implementation
+=====================================
+
+The layout runs found the following faults of the implementation against
+the plan. Each row gives the run that showed it, the fix and the check
+that now covers it; the run records (runs/runs.rst, sections 2.16 to
+2.22) give the figures of run r11.
+
+=====  ==============================================  ========  ================================================  ===============================  ============
+item   failing case                                    severity  fix                                               covered by                       result
+=====  ==============================================  ========  ================================================  ===============================  ============
+I1     The input skid buffer selects both of its data  serious   Every input pin goes straight into a port         sign-off slack; residual pin     pass
+       registers from the port's valid, so                       register (valid and data), and the buffer reads   trial (make resid-trial)
+       resid_valid reaches a register through five               only registers (plan, section on the input
+       gates (r10, the block's worst setup path,                 channels); RTL freeze declared again at the
+       +12.8 ps), against the plan's port register at            change
+       the pin; revision B's residual pins, 120 um
+       further north, would add wire to that path.
+I2     Scan chains stitched by location hop between    serious   Each chain takes its band's clock groups one      check-floorplan scan_groups      pass
+       gated and ungated subtrees whose arrivals                 after another, so that a hop leaves a group at    (fails on r10's order); hold
+       differ by 60 to 85 ps: the tree's repair added            most once                                         buffers at the clock tree
+       4,490 hold buffers on r10, 6.6% of the cells.
+I3     The tree builder balances gated branches        minor     Each gate's clock input is moved to the free      register skew at SS              open
+       coarsely: group means lay 38 ps before to 33              tree's tap whose arrival best matches the free    (scripts/clock_report.tcl):
+       ps after the free registers' mean (r11, before            registers' mean (flow/clock_balance.tcl)          68.7 ps against an aim of 50 ps
+       balancing).
+I4     Routed clock wires move the memory branch by    serious   The branch's target at the tree is 60 ps: the     memory clock check               pass
+       up to 15 ps from global route: 4 of 20 memory             plan's 45 ps and the shift that r10 measured      (scripts/check_memory_clock.py)
+       clock pins stood 37.5 ps ahead at FF (r10).
+I5     The grid's M6-M7 and M7-M8 via arrays stand 34  minor     Via cut pitch on each connection between straps   drc marker counts of the sign-   pass
+       nm apart: 44,000 markers of V6.M7.AUX.2 and               ({0.34 0.08} and {0.34 0.34})                     off run; IR within 3%
+       V7.M8.AUX.2 on r10.
+I6     Slew over 0.32 ns after routing (r10): a        serious   Fanout limit of 32 in every stage; the scan       sign-off electrical              pass
+       placement buffer drove 73 pins, and a scan                flip-flops may be sized (only the SDFL flavour
+       flip-flop's QN could not be sized because                 is barred); slew margin of 20% at global route
+       every SDF cell was barred.
+I7     A new router session on the routed database     serious   The stage starts from the routed database before  ECO stage record; no-change      open
+       finds markers in wires that it did not change             fill, and mends slew by threshold flavour, which  router session
+       (r10: DRT-1231 after fill; r11: 566 markers               needs no route; the cause in the router is not
+       with and without a change), so the ECO stage's            found
+       detailed route does not end.
+I8     The die was sized from the synthesized area     serious   The outline is fixed at RTL freeze (265.68 x      sign-off goal die_area_um2;      pass
+       after RTL freeze, so the grown netlist gave               132.84 um); a grown netlist raises the            check-floorplan utilization
+       267.84 x 133.92 um, over the outline goal.                utilization
+I9     Bus pins were placed in the order of the        minor     Ports are sorted by name, bit 0 first             check-floorplan pin_order        pass
+       tool's port handles, which scrambled the bits                                                               (fails on two swapped bits)
+       along each edge.
+I10    A threshold flavour swap made inside the        serious   The swap comes before the incremental global      sign-off routing and LVS;        pass
+       incremental global route marked the cell's                route opens, and the stage fails when a net has   design_is_routed in the ECO
+       nets as changed, and closing the route                    lost its wires though nothing was routed again    stage
+       destroyed their wires: three nets open at
+       sign-off (r11, first sign-off run).
+=====  ==============================================  ========  ================================================  ===============================  ============

@@ -16,10 +16,10 @@ function. Ports, formats and registers are specified in the interface
 document ("luma_mc interface"), and the function, floorplan and clocking
 in the plan.
 
-Each figure names its run. Most are from run r10 (runs/runs.rst, sections
-2.13 and 2.15), which a later run will replace. Run r10 is not signed off,
-since slew stayed over 0.32 ns on 3 pins at SS and 17 at FF (SIGNOFF
-OPEN). Revision B is not yet built, so none of its figures is measured.
+Each figure names its run. Most are from run r11 (runs/runs.rst, sections
+2.16 to 2.24), the base from an empty build, which the sign-off command
+signs off (SIGNOFF PASS). Revision B is
+not yet built, so none of its figures is measured on its own layout.
 
 1. Revisions
 ============
@@ -68,18 +68,21 @@ placer then puts each pin on the nearest track of its layer, at most
 0.024 um from the script's position.
 
 Within a group the named pins come in the listed order (cmd_valid,
-cmd_ready, then cmd_data). The bits of a bus do not follow their index,
-because the script sorts the tool's port handles and not their names, so
-the place of each bit is given by the LEF view.
+cmd_ready, then cmd_data), and each bus runs from bit 0 upwards: from the
+north on the west and east edges, from the west on the north and south
+edges (cmd_data[0] at y 104.16 um, cmd_data[63] at y 86.02 um on r11).
+The floorplan check's pin_order rule holds every bus to that order. Run
+r10 and earlier placed the bits in the order of the tool's port handles,
+which did not follow the index.
 
 2.2 Pin map
 -----------
 
 The following table gives each group with the script's positions on the
-die of run r10 (265.68 x 132.84 um), whose height is H and width W.
+die of run r11 (265.68 x 132.84 um), whose height is H and width W.
 
 =========  =========  ====  =====================  =======================  ==================
-edge       group      pins  order                  rule                     r10 position (um)
+edge       group      pins  order                  rule                     r11 position (um)
 =========  =========  ====  =====================  =======================  ==================
 west, M4   cmd        66    valid, ready, data     the three groups         y 104.72 to 86.00
 west, M4   fetch_req  46    valid, ready, data     together centred on      y 82.84 to 69.88
@@ -100,8 +103,9 @@ south, M5  clocks,    23    scan_in, rst_n,        clk at W/2               x 12
 
 On the south edge, scan_in takes x 129.38 to 131.69, rst_n 131.98,
 cfg_rst_n 132.26, cfg_clk 132.55, clk 132.84, scan_en 133.13 and scan_out
-133.42 to 135.72. The die follows the synthesized area (plan, section 8.1),
-so every position but the residual group's moves with it in a later run.
+133.42 to 135.72. The outline is fixed since RTL freeze (the
+specification's outline goal), so these positions hold for both
+revisions but the residual group's.
 
 2.3 Revision B residual pins
 ----------------------------
@@ -111,9 +115,10 @@ offset and keeps their layer (M4), order and pitch. After the move the
 northmost pin stands as far below the die's north edge as the southmost
 pin stood above its south edge, with the offset rounded down to the M4
 track pitch (0.048 um). The stage stops if another west pin lies in the
-new span. On the r10 die the offset is 119.47 um, which puts the pins at
-y 131.48 (resid_valid) to 120.83 um, 16 um north of cmd_valid. These
-positions are computed from the rule, since revision B is not yet built.
+new span. On r11 the offset is 119.472 um, which puts the pins at
+y 131.48 (resid_valid) to 120.82 um, 16 um north of cmd_valid (the
+residual pin trial, runs/excerpts/r11_resid_trial.txt, which moved them
+so on r11's database; revision B itself is not yet built).
 
 3. Clocks
 =========
@@ -138,26 +143,27 @@ early branch, designed to arrive at least 45 ps before the register mean
 at FF (plan, sections 7.1 and 8.3). cfg_clk drives only the register port's
 handshake registers at the north edge.
 
-The following table gives the insertion delay of run r10 from each clock
-pin, midway between early and late arrival, with the 5% derates and the
-constraints' BUFx2 driver on the pin (runs/excerpts/r10_clock_report.txt).
+The following table gives the insertion delay of run r11 from each clock
+pin, midway between early and late arrival, with the constraints' BUFx2
+driver on the pin, on the final database with the flow's extraction
+(scripts/clock_report.tcl; runs/excerpts/r11_clock_report.txt).
 
 =======  =========  ======  =====  ========  =========  ========  =========
 clock    sinks      corner  count  min (ps)  mean (ps)  max (ps)  skew (ps)
 =======  =========  ======  =====  ========  =========  ========  =========
-clk      registers  SS      11612  291.7     323.3      367.5     75.8
-clk      registers  FF      11612  172.7     195.7      219.4     46.8
-clk      memories   SS      20     235.4     244.7      269.5     34.1
-clk      memories   FF      20     142.6     147.1      158.2     15.7
-cfg_clk  registers  SS      83     152.6     154.9      157.2     4.6
-cfg_clk  registers  FF      83     96.1      98.7       101.1     5.0
+clk      registers  SS      12083  297.9     333.7      366.6     68.7
+clk      registers  FF      12083  184.0     202.7      233.4     49.4
+clk      memories   SS      20     226.9     237.1      249.9     23.0
+clk      memories   FF      20     137.8     142.2      147.9     10.1
+cfg_clk  registers  SS      83     151.9     154.1      156.1     4.2
+cfg_clk  registers  FF      83     95.1      97.7       99.8      4.7
 =======  =========  ======  =====  ========  =========  ========  =========
 
 The TT corner is not timed, so its insertion delay is not measured, and
 revision B's insertion delays, on the same tree, are not yet measured.
 Because the port budgets count from the register mean (section 4), the
-top balances its partner registers against that mean (r10: 323.3 ps at SS
-and 195.7 ps at FF after the clk pin) and not against the pin. The Liberty
+top balances its partner registers against that mean (r11: 333.7 ps at SS
+and 202.7 ps at FF after the clk pin) and not against the pin. The Liberty
 views give these delays as the clock tree paths of clk and cfg_clk.
 
 4. Port budgets
@@ -198,10 +204,14 @@ cfg_req, cfg_we, cfg_addr, cfg_wdata (in)           5 ns     5 ns        cfg_clk
 cfg_rdata, cfg_ack (out)                            5 ns     5 ns        cfg_clk
 ==================================================  =======  ==========  =======
 
-Run r10 met the base budgets. Its sign-off timing check passed in both
-modes at SS and FF (setup +12.5 ps, hold +2.0 ps), and the flow's worst
-setup path starts at resid_valid (+12.8 ps at SS). Revision B's budgets
-are not yet timed on a layout.
+Run r11 meets the base budgets: its sign-off timing check passed in both
+modes at SS and FF (setup +17.7 ps, hold +2.6 ps). Every input pin now goes
+straight into a port register, so the residual inputs have +238.5 ps at
+SS (r10: +12.8 ps through the skid buffer's select logic). Timed with
+revision B's budgets, r11's routed database keeps +114.6 ps on the fetch
+response inputs and +88.2 ps on the pixel outputs at SS, and with the
+residual pins moved, +123.6 ps on the residual inputs at global route
+(runs/runs.rst, section 2.22); revision B's own layout is not yet timed.
 
 4.3 Other constraints
 ---------------------
@@ -283,9 +293,10 @@ bands of equal flip-flop count, west to east. A synchronizer pair counts
 as one unit, so a band may take one more. Within a band the chain takes
 one clock gate's group after the other, each in a serpentine over six
 columns. Chain 8 holds every scan flip-flop on cfg_clk. The last recorded
-lengths are those of run r05 (runs/excerpts/r05_check_floorplan.txt),
-1,392 or 1,393 on chains 0 to 7 and 84 on chain 8. Run r10 did not record
-its chain lengths. The RTL ties scan_out low, and the chains exist only in
+lengths of run r11 are 1,511 on chain 0, 1,510 on chains 1 to 7 and 81
+on chain 8 (12,162 of the 12,166 flip-flops; the 4 reset synchronizer
+flip-flops stay off the chains), and the scan flush simulation shifts
+them in 1,592 cycles. The RTL ties scan_out low, and the chains exist only in
 the netlist that the flow writes.
 
 8. Supplies and IR drop
@@ -294,21 +305,21 @@ the netlist that the flow writes.
 The block's supply pins are its M9 straps, VDD and VSS, which run north to
 south over the core. They are 1.6 um wide, with VSS 1.6 um beyond each
 VDD, in pairs at a 21.6 um pitch centred on the core (plan, section 8.2),
-12 pairs on the die of r10. M8 carries power only, and signals use M2 to
+12 pairs on the die. M8 carries power only, and signals use M2 to
 M7. The top connects its grid to these straps and routes nothing across
 the block, since the LEF view blocks every layer that holds a shape.
 
 The static IR drop may be at most 3% per rail (Requirements, Targets), and
-the drops of the levels add. Run r10's sign-off measured the block alone,
+the drops of the levels add. Run r11's sign-off measured the block alone,
 with ideal supplies at its 12 M9 pin shapes per rail, at the bench
-workload's power at TT (124.1 mW). The following table gives the block's
+workload's power at TT (125.9 mW). The following table gives the block's
 share and what remains for the chip's grid.
 
 ====  ====================================  ========================
-rail  block drop, r10                       left for the chip's grid
+rail  block drop, r11                       left for the chip's grid
 ====  ====================================  ========================
-VDD   1.92% (13.5 mV at u_comb.u_resid_0)   1.08%
-VSS   1.97% (13.8 mV)                       1.03%
+VDD   2.38% (16.7 mV at u_comb.u_resid_0)   0.62%
+VSS   2.36% (16.5 mV at u_comb.u_resid_1)   0.64%
 ====  ====================================  ========================
 
 These figures are estimates, because the memories' power is the figure of
@@ -325,8 +336,8 @@ sign-off use at every corner. The constraints derate their cell delays by
 10% (0.90 early, 1.10 late), and their 50 ps setup and hold apply at every
 corner. Every figure that rests on these models is an estimate, that is
 the slack of paths that touch a memory, the memory clock offsets and input
-hold (r10 at FF: 37.5 to 53.1 ps ahead of the register mean, 4 of 20 pins
-below 45 ps, write data holding by 9.5 ps), and the power and IR drop of
+hold (r11 at FF: 54.7 to 64.9 ps ahead of the register mean, write data
+holding by 24.8 ps), and the power and IR drop of
 section 8. No port path passes through a memory, since every memory input
 comes from a register and every output goes to a capture register (plan,
 sections 5.2 and 6). DRC and LVS take the memories as their LEF pins,

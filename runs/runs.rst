@@ -29,6 +29,7 @@ r07    6c28c2f  global route  +3.8       0           +2.9        0         --   
 r08    6c28c2f  routed, GDS   +5.2       0           -2.0        0         0      9,678
 r09    ac5e88d  routed, GDS   +17.1      0           -5.1        0         0      9,933
 r10    850d8c6  routed, GDS   +12.5      0           +2.0        0         0      9,934
+r11    f1077ff  routed, GDS   +17.7      0           +2.6        0         0      10,175
 =====  =======  ============  =========  ==========  ==========  ========  =====  ==========
 
 2. Records
@@ -432,3 +433,347 @@ mutants        pass, with the four survivors of section 2.6
 
 The flow's own timing of the same database (runs/excerpts/r10_slack_flow.txt)
 gives +12.8 ps of setup and +2.0 ps of hold, within 0.3 ps of sign-off's.
+
+2.16 r11, the flow from an empty build
+--------------------------------------
+
+Run r11 rebuilt every stage from an empty build folder on a new machine:
+the flow of commit a6c0b0c from synthesis to detailed routing, and the
+ECO stage, its reports and the whole sign-off run at commit f1077ff
+(``make signoff RECORD=--record``, after the fix of section 2.17; the
+later commits change no stage input). It carries the RTL of commit 87a050c (every input
+pin straight into a port register, section 2.22) and these flow changes
+against r10:
+
+* scan chains take their band's clock groups one after another (section
+  2.19);
+* each clock gate's input is moved to the free tree's tap that matches the
+  free registers' mean arrival (flow/clock_balance.tcl, section 2.19);
+* the memory branch's target at the tree is 60 ps at FF (section 2.18);
+* a fanout limit of 32 in every stage, scan flip-flops sizable, and a
+  slew margin of 20% at global route (section 2.17);
+* via cut pitches on the M6-M7 and M7-M8 connections (section 2.20);
+* the outline fixed at RTL freeze (265.68 x 132.84 um); the die no
+  longer follows the synthesized area, which had grown by 1.2% with the
+  new port registers (the first floorplan of this run gave 267.84 x
+  133.92 um, over the outline goal, and was stopped);
+* bus pins placed by bit name (the order of the tool's port handles had
+  scrambled the bits along each edge; check-floorplan now has a pin_order
+  rule, seen to fail on a copy with two bits swapped).
+
+Every stage before the ECO ran on 12 threads (the route target's count,
+which make passed down to its prerequisites; each stage now names its
+count), the ECO stage on 8.
+
+===============================  ===================  ===================
+figure                           r10                  r11
+===============================  ===================  ===================
+synthesis                        61,162 cells         62,389 cells, 12,166
+                                                      flip-flops, 65 gates
+placement, utilization           --                   50.02%
+placement repair, setup SS       --                   -12.6 ps (u_comb.sum
+                                                      [17]/D)
+clock tree: hold buffers         4,490                1,828
+clock tree: setup SS, hold FF    +4.1 ps, --          +5.2 ps, +9.8 ps
+global route: overflow           0                    0 (M2 33.8%, M3 30.9%)
+global route: slew buffers       --                   386 in 193 nets
+global route: hold buffers       176                  167
+global route: setup SS, hold FF  +5.3 ps, +9.8 ps     +5.1 ps, -0.2 ps
+detailed route                   40.4 min, 0 markers  67.5 min, 0 markers
+routed: setup SS, hold FF        +12.8 ps, +2.0 ps    +14.0 ps, +2.6 ps
+final: setup SS, hold FF (flow)  +12.8 ps, +2.0 ps    +17.7 ps, +2.6 ps
+shift mode hold, SS and FF       met                  +5.7 ps, +7.3 ps
+cells (final), logic cells       68,006, 57,631       67,845, 58,907
+utilization, SLVT share          51.94%, 4.65%        52.17%, 4.32%
+===============================  ===================  ===================
+
+Detailed routing took 67.5 minutes at 12 threads against r10's 40.4,
+with two other sessions running beside it (the residual pin trial and a
+proof run); it left 0 markers after 6 passes. Stage times: synthesis
+2 min, global placement 11.4, scan 0.7, placement repair 2.7, tree 1,
+tree repair 7.9, global route 14.9 minutes.
+
+2.17 Slew (electrical)
+----------------------
+
+r10 failed electrical with 3 pins over 0.32 ns at SS (0.372 ns at
+_106426_/A) and 17 at FF (0.331 ns). Reading the nets gave three causes:
+
+* The FF pins (_103943_/C and the others) all sat on one net of fanout 73
+  driven by a placement repair buffer (BUFx6f): the stages set no fanout
+  limit, so repair_design buffered that net only for slew on the
+  placement estimate. Why FF showed more pins over than SS on it was not
+  established; all 17 FF pins were on that one net.
+* The SS worst pin was driven by the QN of a scan flip-flop
+  (u_tcache.gen_tile[4].wdata[63], SDFHx1), which the stages could not
+  size: the flow barred every SDF* cell (so that synthesis maps no scan
+  flip-flop), and the same list was given to the stages. SDFHx2 to x4
+  exist.
+* The global-route repair had a 10% margin, and that net missed the
+  limit by 16% once extracted.
+
+Fixes (commit b7f7b55): set_max_fanout 32 in every stage's constraints;
+the stages' dont-use list bars only the SDFL flavour of the scan
+flip-flops, so SDFH may be sized; the global-route repair takes a 20%
+slew margin. On r11 the global-route repair found 297 slew violations
+with its margin and buffered 193 nets (386 buffers); 15 scan flip-flops
+were sized to SDFHx2. On the routed database the flow's extraction gives
+the worst slew 293.7 ps (u_tcache.gen_tile[4].u_capture_gate.u_cell/ENA),
+under 0.32 ns without repair.
+
+The ECO stage repairs with a 10% margin against sign-off's own
+extraction. On r11 it found one net over 288 ps (load slew 290.9 ps,
+driven by _102387_, NAND2x1 RVT). Its first form buffered the net, and
+the stage's detailed route then stayed at 669, 566 and 567 markers over
+its first three passes (M1 and M2 metal spacing, 282 and 277 of them;
+section 2.21); it was stopped after 75 minutes. The stage now mends slew
+first by the next faster threshold flavour of the driver (RVT, LVT,
+SLVT), which has the same footprint and pin shapes, so no cell moves and
+no wire changes; only what a swap leaves over goes to repair_design.
+On r11 one swap (_102387_ to NAND2x1 LVT) left no load pin over 288 ps,
+no hold endpoint missed, and the stage changed no placement
+(build/.../eco/report/swapped.txt).
+
+The first sign-off run of that database (commit bf4d27e, stopped once its
+findings were clear) passed electrical on every item but the pending row,
+and failed routing, parasitics and LVS on three open nets: the swapped
+cell's three nets had lost their wires. The swap ran after the stage had
+opened the incremental global route, which took the cell's nets as
+changed and destroyed their wires when it closed; a session that swaps
+the same cell before opening it keeps them (checked on the routed
+database). The swap now comes first, and the stage fails when any net
+has lost its wires though nothing was routed again. Sign-off's
+electrical check on the database of the fixed stage passes (13 of 13
+items, both modes, SS and FF), and so do routing and LVS.
+
+2.18 Memory clock branch
+------------------------
+
+On r10, 4 of the 20 memory clock pins stood 37.5 to 44 ps ahead of the
+register mean at FF after routing, against the plan's 45 ps: the routed
+clock wires moved the list 1 tile memories by up to 15 ps from global
+route. The branch's target at the tree is now 60 ps (45 ps and the
+15 ps that r10 measured). scripts/check_memory_clock.py holds every pin
+at 45 ps or more at FF and every timed memory input class positive for
+hold at FF; it fails on r10's reports and passes on r11's.
+
+===============================  ====================  ====================
+figure (FF)                      r10                   r11
+===============================  ====================  ====================
+memory clock ahead, tree         --                    58.3 to 72.0 ps
+memory clock ahead, global rt.   52.4 ps or more       61.5 to 78.9 ps
+memory clock ahead, final        37.5 to 78.6 ps       54.7 to 64.9 ps
+memory hold, write data          +9.5 ps               +24.8 ps
+memory hold, address             +13.5 ps              +32.9 ps
+memory hold, enable              +30.2 ps              +34.4 ps
+===============================  ====================  ====================
+
+The least pin after routing is u_tcache.u_tile_l0_b0_p.u_ram/clk.
+
+2.19 Clock skew and hold buffers
+--------------------------------
+
+On r10 the tree's repair added 4,490 hold buffers, most on scan hops (QN
+to SI) between gated and ungated subtrees whose arrivals differed by 60
+to 85 ps, and register skew was 75.8 ps at SS. Two fixes: the scan
+stitch takes each band's clock groups one after another, so a chain
+leaves a group once (check-floorplan's scan_groups rule counts groups
+that a chain enters twice: 2,328 on r10's order, 0 on r11); and
+flow/clock_balance.tcl moves each gate's clock input to the free tree's
+tap, within 40 um, whose slow arrival best matches the free registers'
+mean, in up to four rounds. Its first form let the reach grow each round
+and pushed groups up to 89 ps late on a trial; the reach is now fixed.
+
+===============================  ====================  ====================
+figure                           r10                   r11
+===============================  ====================  ====================
+gate groups off the free mean    --                    -38.4 to +33.3 ps
+  before balancing (SS)                                (32 over 10 ps)
+gate groups after balancing      --                    -31.0 to +21.5 ps
+                                                       (21 over 10 ps)
+hold buffers, tree repair        4,490                 1,828
+hold buffers, global route       176                   167
+register skew, tree (SS, FF)     --                    54.8 ps, 46.2 ps
+register skew, final (SS, FF)    75.8 ps, 46.8 ps      68.7 ps, 49.4 ps
+insertion, final SS              291.7 to 367.5 ps     297.9 to 366.6 ps
+===============================  ====================  ====================
+
+The hold buffers fell by 59%. Register skew at SS is 68.7 ps, short of
+the aim of 50 ps. What limits it: the free registers alone span 316.6 to
+371.0 ps at SS after the tree (54.4 ps, the tree builder's own balance
+over 6,986 sinks across the die), and the balance leaves groups whose
+gate has no tap within 40 um that fits (u_comb.u_icg_pix -31.0 ps,
+u_comb.u_icg_prediction -29.5 ps). Routing added 14 ps to the spread.
+
+2.20 Power grid vias
+--------------------
+
+The r10 grid's M6-M7 and M7-M8 via arrays stood at pdngen's default
+pitch (cuts 34 nm apart in places) and added about 44,000 markers of
+V6.M7.AUX.2 and V7.M8.AUX.2 (74,790 stock-rule markers against 30,985
+on r09). The connections now take -cut_pitch {0.34 0.08} (M6-M7) and
+{0.34 0.34} (M7-M8): on the r10 grid this took the V6 cuts from 68,600
+to 14,700 and the V7 cuts from 172,872 to 11,760. On r11 the drc check
+passes with 29,325 stock-rule markers (r09: 30,985; r10: 74,790), of
+which 2,997 are V6.M7.AUX.2 and 2,534 V7.M8.AUX.2. With fewer cuts the
+static IR drop rose from 1.92% to 2.38% on VDD (16.7 mV at
+u_comb.u_resid_0) and from 1.97% to 2.36% on VSS (16.5 mV at
+u_comb.u_resid_1), within the 3% of each rail.
+
+2.21 The ECO stage's detailed route
+-----------------------------------
+
+r10's ECO stage started from the filled database and stopped three times
+on DRT-1231 (no access point at u_seq.queue[12][20]/SE), halfway through
+its first pass with 235 and 566 markers. The stage now starts from the
+routed database before fill and fills after its route. On r11 its
+detailed route (one new buffer, 62 nets without wires) passed the point
+where r10 stopped, but held 669, 566 and 567 markers over three passes,
+282 of them M1 and 277 M2 metal spacing, with no M1 wire in the design;
+it was stopped by hand in the third pass, and its log then ends with
+the router's message DRT-1231. The same count of 566 stood in r10's
+attempts with and without new cells, so the markers come from the new
+router session on the routed database, not from the change. A session
+that loads r11's routed database before fill, opens and closes the
+incremental global route and runs one detailed-route pass with no change
+at all (scratch script, 8 threads) counted 188 markers at 30% and 315
+at 70% of that pass, where the original session had ended with 0. Run
+again with the access points stored in the database (-no_pin_access), it
+ended the pass with 558 markers: 282 metal spacing on M1 and 276 on M2,
+the same classes and nearly the same counts as the ECO stage's route. So a new
+router session on this routed database finds markers in wires that it
+did not change, with or without fill and with or without new cells. Why
+is not found. The ECO stage now avoids the router where it can (section
+2.17); revision B, whose residual nets must be routed again, meets the
+same router.
+
+2.22 Revision B budgets on the base, residual pin trial
+-------------------------------------------------------
+
+r10's worst setup path (+12.8 ps) ran from resid_valid through five
+gates into u_resid_skid's output register, because the skid buffer's
+port input selected both data registers. The plan states a register at
+every pin, so rtl/lmc_in_skid.v now takes each input pin straight into a
+port register and the buffer reads registers only (commit 87a050c; the
+bench, coverage, mutants and equivalence were run again on it, and RTL
+freeze is declared again at that commit). On r11 the paths from the
+residual inputs have +241.2 ps of setup at SS at global route.
+
+``make resid-trial`` (flow/resid_trial.tcl) routes r11's database after
+the tree globally twice, once with the residual pins at their base place
+and once moved to revision B's place (offset 119.472 um; pins only,
+nothing else changed), and times every port group on global-route
+parasitics with no repair (runs/excerpts/r11_resid_trial.txt):
+
+==========================  ==========================  ==========================
+residual paths              pins south (base)           pins north (revision B)
+==========================  ==========================  ==========================
+setup SS, from inputs       +241.2 ps                   +123.6 ps
+setup SS, to resid_ready    +212.9 ps                   +127.5 ps
+hold FF, from inputs        +13.8 ps                    +81.9 ps
+hold FF, to resid_ready     +124.2 ps                   +179.4 ps
+==========================  ==========================  ==========================
+
+Every other group's figures are equal in both sessions. The base's
+fetch response inputs have +222.0 ps at SS against 337 ps and its pixel
+outputs +198.9 ps (same trial), which leaves about +121 ps and +115 ps
+against revision B's 438 and 421 ps. The routed database timed with the
+flow's own extraction and the revision B constraints
+(runs/excerpts/r11_revb_budget.txt; flow/revb_extract.tcl on r11's routed
+database before its ECO stage, which changed one cell's threshold
+flavour and no wire):
+
+==============================  ============  ============  ============  ============
+worst slack                     SS, 337 ps    SS, revB      FF, 337 ps    FF, revB
+==============================  ============  ============  ============  ============
+fetch_rsp_* setup               +215.6 ps     +114.6 ps     +350.5 ps     +249.5 ps
+fetch_rsp_* hold                +59.0 ps      +59.0 ps      +13.6 ps      +13.6 ps
+pix_* setup                     +172.2 ps     +88.2 ps      +318.4 ps     +234.4 ps
+pix_* hold                      +64.6 ps      +64.6 ps      +25.6 ps      +25.6 ps
+==============================  ============  ============  ============  ============
+
+Both revision B budgets and the residual move close on the base with
+margin and without sizing or buffering, so no further change to the base
+is called for.
+
+2.23 Mutant survivors on the RTL of 87a050c
+-------------------------------------------
+
+The sign-off command's mutant check on the new RTL (run alone, 7 minutes
+at -j 3) passes its bars as before: 28 of 30 mutants caught over all
+modules, 1 proved equal; 18 of 20 in control logic. The same four
+survivors remain, each numbered one higher than in section 2.6.
+tests/mutants/prove.py applies a survivor's patch to a scratch copy of
+the RTL, places the mutated module beside the original in a context
+(tests/mutants/check_strip.v: the check step and strip generator wired
+as in lmc_seq, every other input free; or lmc_seq itself), drives both
+from the same inputs after a reset in the first cycle, and proves with
+ABC (&scorr, then pdr) that every output of the region read outside it
+is equal in every cycle. An undecided proof, a time-out or a patch that
+does not apply fails. ``make mutant-proofs`` (about 2 minutes, run by CI)
+runs the two proofs and two controls, mutations that change a port and
+must end in a counterexample:
+
+=======  ======================================  ================================================
+mutant   change                                  result
+=======  ======================================  ================================================
+22       u_seq.u_check.iq_xoff[1] hold input     proved equal in the check-strip context (44 to
+         stuck at 0                              49 s)
+105      u_seq.u_strip.e_hcode loaded in every   proved equal in the check-strip context (27 to
+         cycle                                   36 s)
+25       u_seq.u_issue.m_rd_ref hold input       not equal at lmc_seq's ports: counterexample in
+         stuck at 1                              frame 1, while m_rd_valid is low. By reading the
+                                                 RTL, the difference reaches pix_data and pix_pos
+                                                 only while pix_valid is low, which the interface
+                                                 leaves undefined (interface, section 5); no
+                                                 difference at the pixel port over the 11 bench
+                                                 runs and 60 reset_core seeds. Listed miss.
+111      u_seq.u_issue.main_go stuck at 1 in     undecided: proofs in the lmc_seq context and in a
+         pro_finish                              strip, issue and record context ran out of time
+                                                 (up to 1,600 s); the one counterexample found
+                                                 with free strip-queue inputs needs strip fields
+                                                 that the strip generator cannot produce. 3,440
+                                                 bench runs with the mutant passed. Listed miss;
+                                                 ``make mutant-proofs-open`` fails until a proof
+                                                 is found.
+=======  ======================================  ================================================
+
+Each control was seen to fail as it should: mutant 25 run with the
+expectation 'equal' fails with a counterexample in frame 1, and a
+mutation that drops iq_xoff[1] at its load fails in frame 26.
+
+2.24 r11, the whole sign-off run
+--------------------------------
+
+``make signoff RECORD=--record`` at commit f1077ff ran the ECO stage, its
+reports and the whole sign-off run in both modes (31.5 minutes at -j 8,
+with a router trial beside it) and renewed runs/signoff.csv. The verdict
+is SIGNOFF PASS: 28 checks passed; frozen, antenna (the kit has no
+antenna rules), rebuilt, levels and faults had nothing to judge, and
+record was written (runs/excerpts/r11_signoff.txt).
+
+=============  ==============================================================
+check          result on r11
+=============  ==============================================================
+slack          42 of 42: setup +17.7 ps at SS, hold +2.6 ps at FF (func);
+               shift mode hold +4.5 ps at SS and +2.6 ps at FF
+electrical     13 of 13, both modes
+ir             1 of 1 per rail: 2.38% on VDD, 2.36% on VSS
+power          125.9 mW with the bench's activity at TT (91.8 mW of it the
+               memories' stated power)
+parasitics     every net carries full parasitics
+rtl, equiv     pass
+gatesim        22 of 22: every bench run on the synthesized and final
+               netlists
+drc, lvs       pass: drc on 76 of 378 windows; 29,325 markers in 17 rules
+               that the check does not judge
+goals          bench_mb_cycles 168 (at most 170), die_area_um2 35,292.9 (at
+               most 35,300)
+mutants        pass, with the four survivors of section 2.23
+=============  ==============================================================
+
+The project's own checks on the same database (``make project-checks``)
+pass: utilization 52.17%, SLVT share 4.32%, the floorplan and scan rules,
+the memory clock branch and memory input hold, the scan flush of the
+final netlist (9 chains, 1,592 shift cycles) and the four-state reset
+simulation.
