@@ -43,11 +43,22 @@ include tests/mutants/mutants.mk
 early: $(PLACE_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_ODB) --out build/luma_mc/early
 
-# RECORD=--record renews runs/signoff.csv from the run.
+# RECORD=--record renews runs/signoff.csv from the run; RECORD=--release
+# runs the release bars.
 RECORD     ?=
 
-signoff: final $(ECO_REPORT)
+.PHONY: signoff signoff_base
+
+# Both revisions: the base to GDS, its sign-off and the project's own
+# measures, then revision B on the base's final database, the same for it.
+# One after the other: each detailed route takes about 27 GB.
+signoff:
+	$(MAKE) --no-print-directory signoff_base
+	$(MAKE) --no-print-directory revb_signoff revb-checks
+
+signoff_base: final $(ECO_REPORT)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(RECORD)
+	$(MAKE) --no-print-directory project-checks
 
 ci:
 	bash .ci/run

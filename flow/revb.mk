@@ -37,6 +37,10 @@ revb: $(REVB_ODB) $(REVB_GDS) $(REVB_REPORT)
 # The base's extraction and port slack in a session of their own
 # (revb_extract.tcl), then the pin move, repair and route (revb.tcl):
 # extraction in the routing session would drop the router's patches.
+# The stage's detailed route revisits the whole die (about 27 GB), so it
+# runs on the routing stage's 12 threads; results repeat at that count.
+$(REVB_ODB): FLOW_THREADS := 12
+
 $(REVB_ODB): $(ECO_ODB) $(REVB_STAMP)
 	$(call run_openroad,flow/revb_extract.tcl,$(REVB_DIR)/6_revb_extract_base.log,REVB_STAGE=base)
 	$(call run_openroad,flow/revb.tcl,$(REVB_DIR)/6_revb.log,$(ROUTE_WRAPPER))
@@ -76,6 +80,26 @@ $(REVB_REPORT): $(REVB_ODB) $(RREPORT_STAMP)
 		CLOCK_COMPARE_REPORT=$(REVB_RUNS)/clock_tree_compare.txt)
 	cat $(REVB_DIR)/report/base_port_slack.txt $(REVB_DIR)/report/revb_port_slack.txt > $(REVB_RUNS)/port_slack.txt
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Stage reports of revision B: slack, clock tree, memory clock branch and
+# memory hold in its own modes, as the base's ECO_REPORT gives them
+# ----------------------------------------------------------------------------
+
+REVB_STAGE_REPORT := $(REVB_DIR)/report/stage_done
+
+$(REVB_STAGE_REPORT): private FLOW_THREADS := 4
+
+$(REVB_STAGE_REPORT): $(REVB_ODB) $(BREPORT_STAMP)
+	$(call run_openroad,flow/stage_report.tcl,$(REVB_DIR)/report/6_final_func_revb.log,STAGE_ODB=$(REVB_ODB) PARASITICS=extraction REPORT_MODE=func_revb)
+	$(call run_openroad,flow/stage_report.tcl,$(REVB_DIR)/report/6_final_shift_revb.log,STAGE_ODB=$(REVB_ODB) PARASITICS=extraction REPORT_MODE=shift_revb)
+	touch $@
+
+# The project's own measures (flow/check.mk) on revision B's database
+.PHONY: revb-checks
+
+revb-checks: $(REVB_STAGE_REPORT)
+	$(MAKE) --no-print-directory project-checks CHECKS_ODB=$(REVB_ODB) CHECKS_REPORT=$(REVB_STAGE_REPORT) CHECKS_REVISION=revb
 
 # ----------------------------------------------------------------------------
 # Sign-off of the revision B variant

@@ -448,6 +448,23 @@ destroy_wires $touched
 puts "revb: [dict size $touched] nets to route again ([dict size $neighbours] cells within 2 um of a changed cell)"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
+# Every other net loses its wires too and keeps its global route guides.
+# A new router session that reads this design's routed wires back finds
+# about 560 metal spacing markers on M1 and M2 in wires that it did not
+# change, and does not remove them: on r11's routed database with no change
+# at all it ended its first pass with 558, and the base's ECO route held
+# 669, 566 and 567 over three passes and then stopped on DRT-1231. From the
+# guides alone the router ends at 0, as the base's route stage did, and
+# the unchanged nets follow the same guides as in the base.
+set all_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set all_nets [$net getName] $net
+    }
+}
+destroy_wires $all_nets
+puts "revb: [dict size $all_nets] further nets lose their wires and are routed again from their guides"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -638,7 +655,8 @@ puts $channel [format "cells resized           %6d" [llength $resized]]
 puts $channel [format "cells moved             %6d" [llength $moved]]
 puts $channel [format "cells removed           %6d" [llength $removed]]
 puts $channel [format "touched                 %6d of %d base cells, %.3f%% (limit 4%%)" $touched_count $base_count $share]
-puts $channel [format "nets routed again       %6d" [dict size $touched]]
+puts $channel [format "nets routed again       %6d with new global routes, %d more from their base guides" \
+    [dict size $touched] [dict size $all_nets]]
 puts $channel [format "clock tree cells        %6d in the base, %d in revision B" \
     [dict size [dict get $base_clock cells]] [dict size [dict get $revb_clock cells]]]
 puts $channel [format "clock sinks             %6d in the base, %d in revision B" \
