@@ -118,9 +118,14 @@ $$($(1)_sdcs): $$($(1)_views)/luma_mc_%.sdc: $$($(1)_views)/luma_mc_SS.spef $$($
 	$$(call handoff_session,$$($(1)_logs)/sdc_$$*.log,HANDOFF_VIEW=sdc HANDOFF_OUTPUT=$$@ HANDOFF_SPEF=$$< HANDOFF_CONSTRAINTS=$$*$(HANDOFF_SDC_$(1)) $$($(1)_session),$$@)
 	$$(call handoff_check,sdc $$@ $$* $(1) $$($(1)_checks)/ports.txt,$$($(1)_checks)/sdc_$$*.txt,$$@)
 
-# Committed excerpts of the revision's sign-off reports
+# Committed excerpts of the revision's sign-off reports, and the static IR
+# drop map of each supply from its voltage table (0.7 V)
 excerpts_$(1):
 	python3 scripts/report_excerpts.py $(EXCERPT_SIGNOFF_$(1)) $(EXCERPT_DIR)/$(1)
+	set -o pipefail; python3 scripts/ir_map.py $(EXCERPT_SIGNOFF_$(1))/ir/VDD.voltage.csv 0.7 \
+		$(EXCERPT_DIR)/$(1)/ir_map_vdd.png | tee $(EXCERPT_DIR)/$(1)/ir_map_vdd.txt
+	set -o pipefail; python3 scripts/ir_map.py $(EXCERPT_SIGNOFF_$(1))/ir/VSS.voltage.csv 0.7 \
+		$(EXCERPT_DIR)/$(1)/ir_map_vss.png --ground | tee $(EXCERPT_DIR)/$(1)/ir_map_vss.txt
 endef
 
 $(foreach revision,base revb,$(eval $(call handoff_rules,$(revision))))

@@ -127,6 +127,56 @@ close $pin_report
 puts "revb: [llength $residual] residual pins moved ($report_dir/pins_moved.txt)"
 
 # ----------------------------------------------------------------------------
+# Input buffers at the moved pins
+# ----------------------------------------------------------------------------
+
+# In the base each input port drives one buffer placed at its pin, and that
+# buffer drives the port register. After the move the base buffer stands
+# about 120 um south of its pin, at the end of an unbuffered port net: on
+# the first revision B run, four of these nets gave 0.326 to 0.353 ns of
+# slew at the buffer's input at SS (limit 0.32 ns), where the repair's
+# placement estimate had left them unbuffered. Each moved input therefore
+# gets a buffer at its new pin, of the master that the base's port
+# buffering gave most residual inputs (BUFx12f, RVT; seven inputs drive a
+# BUFx2 hold buffer first, too weak for the long wire), and the base
+# buffer stays where it is. The output resid_ready keeps its base buffer,
+# which drives the pin through the long wire.
+set pin_buffer_master BUFx12f_ASAP7_75t_R
+set core      [$block getCoreArea]
+set pin_x     [expr {[$core xMin] / double($dbu) + 1.0}]
+set pin_buffers {}
+foreach pin $residual {
+    lassign $pin name low high
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net    [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        error "revb: input $name does not drive exactly one buffer"
+    }
+    set base_buffer [[lindex $iterms 0] getInst]
+    set master      $pin_buffer_master
+    set pin_y       [expr {($low + $high + 2 * $offset) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location [list $pin_x $pin_y] \
+        -buffer_name revb_pin_buffer -net_name revb_pin_net
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] eq [$base_buffer getName]} {
+        error "revb: no buffer inserted at pin $name"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lappend pin_buffers [list $name [$buffer getName] $master [$base_buffer getName]]
+}
+set channel [open $report_dir/pin_buffers.txt w]
+puts $channel [format "%-16s %-24s %-24s %s" pin "new buffer" master "base buffer"]
+foreach entry $pin_buffers {
+    puts $channel [format "%-16s %-24s %-24s %s" {*}$entry]
+}
+close $channel
+puts "revb: [llength $pin_buffers] buffers inserted at the moved input pins ($report_dir/pin_buffers.txt)"
+
+# ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
@@ -145,6 +195,17 @@ foreach name $residual_names {
     set net [[$block findBTerm $name] getNet]
     lappend residual_nets [$net getName]
     est::estimate_parasitic_net [get_nets [$net getName]]
+}
+# The nets from the new pin buffers to the base buffers, which the base's
+# extraction does not hold
+foreach entry $pin_buffers {
+    set buffer [$block findInst [lindex $entry 1]]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend residual_nets [[$iterm getNet] getName]
+            est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+        }
+    }
 }
 
 # Functional mode with scan_en left free and the flow's fanout limit, as in
@@ -266,11 +327,38 @@ proc resized_misfits {} {
     return $misfits
 }
 
-# Slew and capacitance with the margin of the base's ECO stage, then setup
-# with 10 ps against the extraction after the route. The base's hold
-# buffers on these paths stay. A resized cell that no longer fits takes its
-# old size in the new threshold flavour (the flavours share one footprint)
-# and is held, and the repair runs again, so that no base cell moves.
+# The long nets from the new pin buffers to the base buffers first, alone,
+# with a slew margin of 20%: on the first revision B run the placement
+# estimate of a moved port net read under 0.29 ns where extraction after
+# the route gave 0.353 ns. Every other open net is held for this pass (a
+# 20% margin on the whole cone would buffer in front of the held port
+# registers, which the resizer refuses with RSZ-3006).
+set long_nets {}
+foreach entry $pin_buffers {
+    foreach iterm [[$block findInst [lindex $entry 1]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set long_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held_for_long {}
+foreach {name net} $open_nets {
+    if {![dict exists $long_nets $name]} {
+        $net setDoNotTouch 1
+        lappend held_for_long $net
+    }
+}
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+foreach net $held_for_long {
+    $net setDoNotTouch 0
+}
+
+# Then slew and capacitance on the whole open cone with the margin of the
+# base's ECO stage, and setup with 10 ps against the extraction after the
+# route. The base's hold buffers on these paths stay. A resized cell that
+# no longer fits takes its old size in the new threshold flavour (the
+# flavours share one footprint) and is held, and the repair runs again, so
+# that no base cell moves.
 set db [ord::get_db]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 for {set round 1} {$round <= 3} {incr round} {

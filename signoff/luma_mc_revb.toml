@@ -157,8 +157,8 @@ reason = "scan flip-flops and chains are added by the flow after synthesis"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
-modes  = ["func"]
-reason = "asynchronous assertion, release through lmc_rst_sync in each domain"
+modes  = ["func", "func_revb"]
+reason = "asynchronous assertion, release through lmc_rst_sync in each domain (func_revb is the functional mode under revision B's port budgets)"
 
 [[crossing]]
 scheme = "other"
