@@ -13,3 +13,18 @@ luma_mc,setup_slack_ns,0.017667
 luma_mc,synth_cells,62389
 luma_mc,timed_endpoints,51066
 luma_mc,wire_length_um,445579
+luma_mc-revb,bench_mb_cycles,168
+luma_mc-revb,cell_area_um2,10020.9
+luma_mc-revb,core_area_um2,34436.8
+luma_mc-revb,die_area_um2,35292.9
+luma_mc-revb,excepted_endpoints,2386
+luma_mc-revb,exceptions,13
+luma_mc-revb,hold_slack_ns,0.002613
+luma_mc-revb,max_delays_ns,15.842
+luma_mc-revb,period_ns,0.842
+luma_mc-revb,power_mw,125.925
+luma_mc-revb,revb_touched_share,0.000545361
+luma_mc-revb,setup_slack_ns,0.016723
+luma_mc-revb,synth_cells,62389
+luma_mc-revb,timed_endpoints,76599
+luma_mc-revb,wire_length_um,449950
