@@ -178,7 +178,7 @@ yet.
 The layout runs found the following faults of the implementation against
 the plan. Each row gives the run that showed it, the fix and the check
 that now covers it; the run records (runs/runs.rst, sections 2.16 to
-2.22) give the figures of run r11.
+2.27) give the figures of runs r11 to r13.
 
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
@@ -208,11 +208,11 @@ I6     Slew over 0.32 ns after routing (r10): a        serious   Fanout limit of
        placement buffer drove 73 pins, and a scan                flip-flops may be sized (only the SDFL flavour
        flip-flop's QN could not be sized because                 is barred); slew margin of 20% at global route
        every SDF cell was barred.
-I7     A new router session on the routed database     serious   The stage starts from the routed database before  ECO stage record; no-change      open
-       finds markers in wires that it did not change             fill, and mends slew by threshold flavour, which  router session
-       (r10: DRT-1231 after fill; r11: 566 markers               needs no route; the cause in the router is not
-       with and without a change), so the ECO stage's            found
-       detailed route does not end.
+I7     A new router session on the routed database     serious   The base's ECO stage mends slew by threshold      ECO stage record; revision B's   pass (cause
+       finds markers in wires that it did not change             flavour, which needs no route; revision B's       stage route: 0 markers on r12    in the
+       (r10: DRT-1231 after fill; r11: 566 markers               stage takes the wires off every net and routes    and r13                          router not
+       with and without a change), so the ECO stage's            the whole design again from the guides; the                                        found)
+       detailed route does not end.                              cause in the router is not found
 I8     The die was sized from the synthesized area     serious   The outline is fixed at RTL freeze (265.68 x      sign-off goal die_area_um2;      pass
        after RTL freeze, so the grown netlist gave               132.84 um); a grown netlist raises the            check-floorplan utilization
        267.84 x 133.92 um, over the outline goal.                utilization
@@ -224,4 +224,13 @@ I10    A threshold flavour swap made inside the        serious   The swap comes 
        nets as changed, and closing the route                    lost its wires though nothing was routed again    stage
        destroyed their wires: three nets open at
        sign-off (r11, first sign-off run).
+I11    Revision B moved the residual pins 120 um       serious   A BUFx12f at each moved input pin, and the long   sign-off electrical on           pass
+       north and left the base's port buffers at                 nets repaired first with a 20% slew margin        revision B (r13)
+       the old place, at the end of unbuffered port
+       nets: 0.326 to 0.353 ns of slew at SS (r12),
+       which the placement estimate had kept under
+       the limit.
+I12    Revision B's reset crossing entry named mode    minor     The entry names func_revb too                     sign-off crossings on            pass
+       func only, so the resets' crossings in its                                                                  revision B (r13)
+       mode func_revb were unlisted (r12).
 =====  ==============================================  ========  ================================================  ===============================  ============

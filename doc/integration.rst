@@ -16,10 +16,10 @@ function. Ports, formats and registers are specified in the interface
 document ("luma_mc interface"), and the function, floorplan and clocking
 in the plan.
 
-Each figure names its run. Most are from run r11 (runs/runs.rst, sections
-2.16 to 2.24), the base from an empty build, which the sign-off command
-signs off (SIGNOFF PASS). Revision B is
-not yet built, so none of its figures is measured on its own layout.
+Each figure names its run. The base's are from run r11 (runs/runs.rst,
+sections 2.16 to 2.24), the base from an empty build, and revision B's
+from run r13 (sections 2.25 to 2.27), the revision B stage on r11's final
+database. The sign-off command signs off both (SIGNOFF PASS).
 
 1. Revisions
 ============
@@ -37,10 +37,9 @@ fetch_rsp_* budget   337 ps                      438 ps (inputs and fetch_rsp_re
 pix_* budget         337 ps                      421 ps
 residual pins (38)   south end of the west edge  north end of the west edge
                      (section 2.2)               (section 2.3)
-cells                as routed                   buffers and resized cells on the
-                                                 residual, fetch response and pixel
-                                                 paths, at most 4% of the base's
-                                                 cells added, resized or moved
+cells                as routed                   a BUFx12f at each of the 37 moved
+                                                 residual input pins (r13); no cell
+                                                 resized or moved
 ===================  ==========================  ==================================
 
 Everything else is frozen. No clock buffer or gate is added, moved or
@@ -48,8 +47,10 @@ resized, every clock net keeps its driver and sinks, the 16 memories keep
 their places and orientations, no cell of the base moves, and no register
 is resized. The netlist stays equivalent to the frozen RTL, so the latency
 of 14 cycles holds (interface, section 5). All other budgets stay, the
-residual's 295 ps included. The 4% counts against the base's standard
-cells that have a timing view, and the touched share is not yet measured.
+residual's 295 ps included. At most 4% of the base's cells may be added,
+resized or moved; r13 added 37 of 67,845 (0.055%), and its list of
+touched instances with their masters and places is
+runs/revb/touched_instances.txt.
 
 2. Pins
 =======
@@ -115,10 +116,11 @@ offset and keeps their layer (M4), order and pitch. After the move the
 northmost pin stands as far below the die's north edge as the southmost
 pin stood above its south edge, with the offset rounded down to the M4
 track pitch (0.048 um). The stage stops if another west pin lies in the
-new span. On r11 the offset is 119.472 um, which puts the pins at
-y 131.48 (resid_valid) to 120.82 um, 16 um north of cmd_valid (the
-residual pin trial, runs/excerpts/r11_resid_trial.txt, which moved them
-so on r11's database; revision B itself is not yet built).
+new span. On r13 the offset is 119.472 um, which puts the pins at
+y 131.48 (resid_valid) to 120.82 um, 16 um north of cmd_valid. Each
+moved input drives a BUFx12f placed at x 2.1 um beside its pin, which
+drives the base's port buffer about 120 um to the south; resid_ready is
+driven by its base buffer through the same distance.
 
 3. Clocks
 =========
@@ -159,8 +161,13 @@ cfg_clk  registers  SS      83     151.9     154.1      156.1     4.2
 cfg_clk  registers  FF      83     95.1      97.7       99.8      4.7
 =======  =========  ======  =====  ========  =========  ========  =========
 
-The TT corner is not timed, so its insertion delay is not measured, and
-revision B's insertion delays, on the same tree, are not yet measured.
+Revision B keeps the tree cell for cell, and its wires were routed
+again from the same guides: on r13 the register mean is 334.0 ps at SS
+and 202.9 ps at FF (skew 67.8 and 49.5 ps), the memory mean 237.4 and
+142.4 ps, and the cfg_clk mean 153.8 and 97.5 ps, and no sink moved by
+more than 2.4 ps (runs/revb/clock_tree_compare.txt, written with the
+flow's extraction of each database). The TT corner is not timed, so its
+insertion delay is not measured.
 Because the port budgets count from the register mean (section 4), the
 top balances its partner registers against that mean (r11: 333.7 ps at SS
 and 202.7 ps at FF after the clk pin) and not against the pin. The Liberty
@@ -211,7 +218,13 @@ SS (r10: +12.8 ps through the skid buffer's select logic). Timed with
 revision B's budgets, r11's routed database keeps +114.6 ps on the fetch
 response inputs and +88.2 ps on the pixel outputs at SS, and with the
 residual pins moved, +123.6 ps on the residual inputs at global route
-(runs/runs.rst, section 2.22); revision B's own layout is not yet timed.
+(runs/runs.rst, section 2.22). Revision B's own layout (r13) keeps
++113.9 ps on the fetch response inputs, +89.7 ps on the pixel outputs
+and +157.4 ps on the residual inputs at SS against its budgets, with
+hold at FF of +12.8, +26.0 and +59.5 ps (flow's timing,
+runs/revb/port_slack.txt); its sign-off timing check passed in all three
+modes at SS and FF (setup +16.7 ps, hold +2.6 ps), and the sdc check
+held the fetch response and pixel budgets at 438 and 421 ps.
 
 4.3 Other constraints
 ---------------------
@@ -296,8 +309,10 @@ columns. Chain 8 holds every scan flip-flop on cfg_clk. The last recorded
 lengths of run r11 are 1,511 on chain 0, 1,510 on chains 1 to 7 and 81
 on chain 8 (12,162 of the 12,166 flip-flops; the 4 reset synchronizer
 flip-flops stay off the chains), and the scan flush simulation shifts
-them in 1,592 cycles. The RTL ties scan_out low, and the chains exist only in
-the netlist that the flow writes.
+them in 1,592 cycles. Revision B keeps every chain as it is; the flush
+simulation of r13's final netlist passes the same way. The RTL ties
+scan_out low, and the chains exist only in the netlist that the flow
+writes.
 
 8. Supplies and IR drop
 =======================
@@ -324,8 +339,9 @@ VSS   2.36% (16.5 mV at u_comb.u_resid_1)   0.64%
 
 These figures are estimates, because the memories' power is the figure of
 the Requirements (2.0, 1.2, 1.5 and 1.0 mW by memory kind) and the
-activity comes from a simulation without cell delays. Revision B's IR drop
-is not yet measured.
+activity comes from a simulation without cell delays. Revision B's
+sign-off (r13) measured the same drops, 2.38% on VDD and 2.36% on VSS,
+at 125.9 mW; its IR maps are in runs/excerpts/revb.
 
 9. Memory timing models
 =======================
@@ -346,15 +362,19 @@ because the kit has no layout for them.
 10. Hand-off views
 ==================
 
-``make views`` builds the views of one revision (REVISION=base, the
-default, or REVISION=revb), and ``make handoff`` builds both, as
-flow/handoff.mk defines them, from build/luma_mc/eco/6_final.odb (base) and
+``make views`` builds the views of both revisions (``make views_base``
+or ``make views_revb`` one of them), and ``make handoff`` adds revision
+B's touched-instance list and clock tree comparison, as flow/handoff.mk
+defines them, from build/luma_mc/eco/6_final.odb (base) and
 build/luma_mc/revb/6_final.odb (revision B). They are written to
 build/luma_mc/views/<revision>/, with checks and logs in check/ and log/
-below it. scripts/handoff_views.py checks each view against the database's
-ports and nets, and a view that fails its check is deleted. No views of
-either revision have been built yet. The following table lists the files
-of each revision's folder.
+below it. scripts/handoff_views.py checks each view against the
+database's ports and nets, and a view that fails its check is deleted.
+The views are built, not committed; those of r11 and r13 passed their
+checks. ``make excerpts`` writes short timing and IR excerpts of each
+revision's sign-off run, with an IR drop map per supply, to
+runs/excerpts/base and runs/excerpts/revb. The following table lists the
+files of each revision's folder.
 
 ========================  ==================================================
 file                      content
