@@ -89,9 +89,9 @@ four-state reset simulation).
 
 The base was built from an empty build folder (r11); revision B was
 built on it from the committed stage (r13). The flow files that build
-the base are unchanged since r11, so `make signoff` from a clean
-checkout rebuilds both with the same content stamps; that whole run
-(about five hours) was not repeated for the release.
+the base are unchanged since r11. A whole `make signoff` from a clean
+checkout, which rebuilds both revisions in one run (about five hours),
+was not made for the release.
 
 ## What is closed and what is open
 
