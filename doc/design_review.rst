@@ -52,9 +52,10 @@ R8     A memory clock 50 ps early at the slow corner   serious   The early memor
 R9     The two macro rows set the outline, and scan    serious   The die is sized from the routed cell area and    utilization script on the        pass
        and repair cells push a core sized at                     52% is judged on the routed database (plan 8).    routed database
        synthesis to 57 to 62% utilization.
-R10    Moving the residual port registers in           serious   The registers stay where both pin positions meet  revision B sign-off with the     not built
-       revision B breaks the frozen clock tree's                 the 295 ps budget; the ECO moves the pins and     frozen clock tree check,
-       slew and skew.                                            buffers the 38 nets (plan 9).                     list of touched instances
+R10    Moving the residual port registers in           serious   The registers stay where both pin positions meet  revision B sign-off (r13) with   pass
+       revision B breaks the frozen clock tree's                 the 295 ps budget; the ECO moves the pins and     the frozen clock tree check,
+       slew and skew.                                            puts a buffer at each moved input pin (plan 9;    list of touched instances
+                                                                 I11).                                             (37), clock tree comparison
 R11    Both lists of a pair in one tile cache never    serious   Each list has its own tile cache, and a picture   test=lists, test=workload        pass
        alternate, so a macroblock takes 184 cycles.              used by both lists is loaded into both (plan
                                                                  3.1).
@@ -158,9 +159,13 @@ residual pin trial (r11)    residual inputs +241.2 ps at SS with the base
 
 R8 and R9 stand as on r10 and pass again on r11 (memory input hold at FF
 +24.8 ps or more by class; utilization 52.17% on the fixed outline). R10
-is not built as revision B yet, but its premise holds on the base: with
-every input pin straight into a port register (I1), the residual pins at
-revision B's place leave +123.6 ps of setup at global route.
+passes on revision B, run r13: the residual registers stay where the base
+put them, the stage moves the pins and puts a BUFx12f at each moved input
+pin (I11, after r12's slew failure), and the sign-off run of r13 passes
+with the clock tree, logic, ports, outline and placement frozen against
+r11. The stage touched 37 cells (0.055% of the base), every clock cell
+and sink is as in the base with arrivals within 2.4 ps, and the residual
+inputs keep +157.4 ps of setup at SS (flow's timing).
 
 The r10 figures below stand as recorded then.
 
@@ -169,8 +174,8 @@ in both modes, and the stage report of the ECO database
 (scripts/memory_hold.tcl) gives the worst hold slack at each class of
 memory input, every class positive at both corners. R9 passes at 51.94%,
 the plan's 52% to the percent, with the die sized from the growth
-measured at r05. R10 is a revision B item, and revision B is not built
-yet.
+measured at r05. R10, a revision B item, was first built in r12 and
+passes in r13 (above).
 
 4. Faults found in the implementation
 =====================================
@@ -233,4 +238,36 @@ I11    Revision B moved the residual pins 120 um       serious   A BUFx12f at ea
 I12    Revision B's reset crossing entry named mode    minor     The entry names func_revb too                     sign-off crossings on            pass
        func only, so the resets' crossings in its                                                                  revision B (r13)
        mode func_revb were unlisted (r12).
+=====  ==============================================  ========  ================================================  ===============================  ============
+
+5. Review of the plan for release 1.1
+=====================================
+
+The plan's section on release 1.1 (spare cells and the metal-only change
+CR1) was reviewed before it was built. Its findings S1 to S5 are given in
+the following table. None of them is built yet: the result column says
+which run and check is to cover each, and each stays open until that run
+exists.
+
+=====  ==============================================  ========  ================================================  ===============================  ============
+item   failing case                                    severity  fix                                               covered by                       result
+=====  ==============================================  ========  ================================================  ===============================  ============
+S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       run with an empty change (no     open, not
+       keeps markers in wires that it did not change             from the DEF with every other net special and     net rerouted, routing clean);    built
+       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    sign-off of eco1 and revb_eco1
+       reroute every net and fail a nets_rerouted                first run with an empty change                    (frozen base_layers and
+       goal.                                                                                                       clock_tree, nets_rerouted)
+S2     Spare flip-flops that are dont_touch stop the   serious   Spare flip-flops, if any, are scan flip-flops     check-floorplan scan coverage,   open, not
+       tree builder, and one added after the scan                created before the stitch, stitched like any      scan flush simulation, clock     built
+       stitch is on no chain.                                    register, D tied, no dont_touch                   tree build
+S3     Mapping the changed cones of CR1 onto spares    serious   The change is the smallest delta on nets that     list of spare cells used and     open, not
+       takes about 133 gates, far more than a group              already exist (STATUS error clear, ERR_COUNT      nets changed; equiv and rtl      built
+       holds.                                                    load enable, read address decode), about eight    against the patched RTL; the
+                                                                 spare gates                                       patched bench
+S4     Tie cells of the spares split by placement      minor     Spare cells, tie cells and their nets are         check-floorplan utilization on   open, not
+       repair would push utilization over the                    dont_touch                                        the routed databases             built
+       floorplan check's 52.5%.
+S5     The kit has no 2:1 multiplexer, and 40 groups   minor     AO22 with an inverter serves as a multiplexer;    check-floorplan spare rule       open, not
+       leave cells up to 17 um from a group.                     groups on a 20 um pitch, about 55                 (group count, greatest           built
+                                                                                                                   distance from a logic cell)
 =====  ==============================================  ========  ================================================  ===============================  ============

@@ -1,0 +1,24 @@
+.. ==========================================================================
+   releases.rst : releases of luma_mc by commit
+   ==========================================================================
+
+========
+Releases
+========
+
+Each release is named by the commit of main that holds it and by the
+commits of its release runs (``signoff run ... --release``). A tag, where
+a copy of the repository carries one, only points at the same commit.
+
+=======  =========  ==================================  ======================================  ==========================================
+release  commit     release runs                        holds                                   open
+=======  =========  ==================================  ======================================  ==========================================
+1.0      3aba81e    base: r11's final database at       base (r11) and revision B by ECO on     register skew 68.7 ps at SS (aim 50);
+                    667e0f9, SIGNOFF PASS, 29 passed;   the routed base (r13), both SIGNOFF     mutants 25 and 111; router re-read
+                    revision B: r13's final database    PASS with the project's own checks;     markers (cause not found); no single
+                    at 274906e, SIGNOFF PASS, 30        hand-off views, integration notes       clean make signoff of both revisions
+                    passed                                                                      recorded here
+1.1      --         not made                            planned: spare cells in both            everything: not built (design review,
+                                                        revisions, CR1 by metal only (eco1,     findings S1 to S5)
+                                                        revb_eco1)
+=======  =========  ==================================  ======================================  ==========================================

@@ -68,8 +68,10 @@ sign-off run's bench.
 
 ## Release 1.0
 
-Release 1.0 is the annotated tag v1.0. Both revisions pass the sign-off
-command with its release bars:
+Release 1.0 is main at commit 3aba81e; runs/releases.rst lists each
+release by the commit of its release runs, what it holds and what is
+open. Nothing rests on a tag. Both revisions pass the sign-off command
+with its release bars:
 
 - base: `signoff run signoff/luma_mc.toml --release` on r11's final
   database at commit 667e0f9: SIGNOFF PASS, 29 checks passed (record
@@ -89,9 +91,9 @@ four-state reset simulation).
 
 The base was built from an empty build folder (r11); revision B was
 built on it from the committed stage (r13). The flow files that build
-the base are unchanged since r11. A whole `make signoff` from a clean
-checkout, which rebuilds both revisions in one run (about five hours),
-was not made for the release.
+the base are unchanged since r11. No whole `make signoff` from a clean
+checkout that rebuilds both revisions in one run is recorded in this
+repository for release 1.0.
 
 ## What is closed and what is open
 
@@ -146,7 +148,12 @@ misses of the project's own; no sign-off check is open):
   2.25);
 - `make signoff` from a clean checkout, which rebuilds both revisions
   in one run, was last run whole for the base (r11); revision B's part
-  of it ran on that base (r13).
+  of it ran on that base (r13);
+- release 1.1 (the plan's section on spare cells and the metal-only
+  change CR1) is planned and reviewed, and nothing of it is built: no
+  spare cells in either revision, no CR1 patch, no ECO variants eco1 and
+  revb_eco1, no method that routes only the changed nets. The review's
+  findings S1 to S5 stay open (doc/design_review.rst, section 5).
 
 RTL freeze is declared again at commit 87a050c (every input pin straight
 into a port register; the reason is r10's worst setup path through the
