@@ -664,6 +664,68 @@ named after an output port (pix_data, cfg_rdata, fetch_req_data) take
 the suffix _reg here, since an instance and a port net of one name make
 the SPEF reader drop the net's parasitics.
 
+8.6 Spare cells
+---------------
+
+Both revisions carry a reserve of spare gates for changes made in the
+metal and via layers alone (flow/place_spares.tcl, a stage between
+global placement and the scan stitch). The counts follow from the rows
+and from the change they must serve:
+
+* Rows. The standard-cell rows between the memories and their halos
+  cover 24,292 um2 (run r14, after global placement). The core
+  (263.52 x 130.68 um) is divided into a grid of 13 x 6 cells of
+  20.27 x 21.78 um, the largest whole number of cells of at least
+  20 um a side; 70 of them hold a row, the other 8 lie over memories.
+  Each of the 70 gets one group, placed in the row segment closest to
+  the cell's centre that is clear of tap cells, on the site grid. A
+  logic cell is then at most about half the cell's diagonal (14.8 um)
+  from a group; the floorplan check holds it to 15 um.
+* Gates. CR1 needs about eight two-input gates (an OR for a register
+  load enable, an AND-OR for one read-data bit, inverters), from one or
+  two groups. A group holds ten: two NAND2x1, two NOR2x1, two INVx1,
+  one AOI22x1, one OAI22x1, one AO22x1 (the kit has no 2:1 multiplexer;
+  AO22 with an inverter serves) and one BUFx2, all LVT, west to east in
+  one row segment, with one TIELOx1 of its own at the west end that
+  drives every input of the group (28 inputs). Outputs are open.
+* Reserve. 70 groups hold 700 gates and 70 tie cells, 770 cells or
+  about 1.1% of the block's 68,000 cells, and 68.4 um2 (3.618 um x
+  0.27 um a group), 0.20% of the core: the routed utilization of 52.17%
+  of release 1.0 becomes about 52.37%, within the floorplan check's band
+  (51.50 to 52.49%). Tie cells split per input, as repair_tie_fanout
+  does for the logic, would add 1,960 cells and 86 um2 more and leave
+  the band.
+* Protection. The gates, their tie cells and the tie nets are
+  dont_touch, so that repair neither splits the ties nor sizes or
+  removes the gates, and the cells are fixed (FIRM) before legalization,
+  which moves the logic cells off them.
+* No spare flip-flop. The reserve serves combinational changes on
+  existing registers (enables, decodes, polarity), which is what CR1
+  needs. A spare flip-flop would be a scan flip-flop stitched into a
+  chain and clocked from the local leaf net, which the tree builder then
+  balances; none is made, so a change that needs new state cannot be
+  made by metal only in release 1.1.
+
+The groups, north row at the top (numbers are the group names
+spare_gNN; -- marks a grid cell without rows; printed by
+scripts/spare_map.tcl on r14's placed database)::
+
+    59  60  61  --  62  --  63  64  65  66  67  68  69
+    48  49  50  --  51  --  52  53  54  55  56  57  58
+    35  36  37  38  39  40  41  42  43  44  45  46  47
+    22  23  24  25  26  27  28  29  30  31  32  33  34
+    11  12  13  --  14  --  15  16  17  18  19  20  21
+     0   1   2  --   3  --   4   5   6   7   8   9  10
+
+The grid cells without a group lie over the memories that abut without
+a slot (u_tile_l*_b1_p beside u_tile_l*_b0_q, and u_tile_l*_b1_q beside
+u_side_l*_p); the slots A, B and C, the middle channel, the west band
+and the datapath have groups.
+check-floorplan holds the placed and routed databases to the plan: 70
+groups of the planned cells, every unused gate's inputs on its own
+group's tie net, gates, tie cells and tie nets dont_touch, and no logic
+cell farther than 15 um from a group.
+
 9. Budgets
 ==========
 

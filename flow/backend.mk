@@ -124,7 +124,7 @@ $(ECO_GDS): $(ECO_DEF) $(GDS_STAMP)
 # (detailed routing takes about 27 GB), the ECO stage on 8 and the stage
 # reports on 4. A FLOW_THREADS given on make's command line (CI's placement)
 # overrides them.
-$(FLOORPLAN_ODB) $(PDN_ODB) $(GPL_ODB) $(SCAN_ODB) $(PLACE_ODB) $(TREE_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB): FLOW_THREADS := 12
+$(FLOORPLAN_ODB) $(PDN_ODB) $(GPL_ODB) $(SPARE_ODB) $(SCAN_ODB) $(PLACE_ODB) $(TREE_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB): FLOW_THREADS := 12
 $(ECO_ODB): FLOW_THREADS := 8
 
 $(CTS_REPORT) $(GRT_REPORT) $(ECO_REPORT): FLOW_THREADS := 4

@@ -20,6 +20,7 @@ SYNTH_V       := $(SYNTH_DIR)/1_synth.v
 FLOORPLAN_ODB := $(FLOORPLAN_DIR)/2_1_floorplan.odb
 PDN_ODB       := $(FLOORPLAN_DIR)/2_2_pdn.odb
 GPL_ODB       := $(PLACE_DIR)/3_1_global.odb
+SPARE_ODB     := $(PLACE_DIR)/3_1_spares.odb
 SCAN_ODB      := $(PLACE_DIR)/3_2_scan.odb
 PLACE_ODB     := $(PLACE_DIR)/3_3_place.odb
 PLACE_REPORT  := $(PLACE_DIR)/report/done
@@ -45,6 +46,7 @@ SYNTH_STAMP     := $(call content_stamp,synth,$(FLOW_RTL) design.json flow/confi
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 PDN_STAMP       := $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 GPL_STAMP       := $(call content_stamp,place_global,flow/place_global.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
+SPARE_STAMP     := $(call content_stamp,spares,flow/place_spares.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 SCAN_STAMP      := $(call content_stamp,scan,flow/scan_stitch.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 PLACE_STAMP     := $(call content_stamp,place,flow/place_repair.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 REPORT_STAMP    := $(call content_stamp,place_report,flow/place_report.tcl $(FLOW_COMMON) $(FLOW_SDC) \
@@ -60,12 +62,13 @@ define run_openroad
 	status=$$?; echo "elapsed $$SECONDS s" | tee -a $(2); exit $$status
 endef
 
-.PHONY: synth floorplan pdn place_global scan place place_report flow_clean
+.PHONY: synth floorplan pdn place_global spares scan place place_report flow_clean
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
 pdn: $(PDN_ODB)
 place_global: $(GPL_ODB)
+spares: $(SPARE_ODB)
 scan: $(SCAN_ODB)
 place: $(PLACE_ODB)
 place_report: $(PLACE_REPORT)
@@ -105,7 +108,12 @@ $(PDN_ODB): $(FLOORPLAN_ODB) $(PDN_STAMP)
 $(GPL_ODB): $(PDN_ODB) $(GPL_STAMP)
 	$(call run_openroad,flow/place_global.tcl,$(PLACE_DIR)/3_1_global.log)
 
-$(SCAN_ODB): $(GPL_ODB) $(SCAN_STAMP)
+# Spare cell groups, placed by query after global placement (plan, spare
+# cells)
+$(SPARE_ODB): $(GPL_ODB) $(SPARE_STAMP)
+	$(call run_openroad,flow/place_spares.tcl,$(PLACE_DIR)/3_1_spares.log)
+
+$(SCAN_ODB): $(SPARE_ODB) $(SCAN_STAMP)
 	$(call run_openroad,flow/scan_stitch.tcl,$(PLACE_DIR)/3_2_scan.log)
 
 $(PLACE_ODB): $(SCAN_ODB) $(PLACE_STAMP)

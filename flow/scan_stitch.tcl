@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_stage $build_dir/place/3_1_global.odb
+load_stage $build_dir/place/3_1_spares.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -33,7 +33,9 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 }
 
 # Kinds
-set kinds {macro tap fill buffer tie flop clock_gate logic}
+# Spare cells (groups spare_g*, their gates and tie cells) are counted apart
+# from the logic: they are the reserve for metal-only changes.
+set kinds {macro tap fill spare buffer tie flop clock_gate logic}
 foreach kind $kinds {
     set count($kind) 0
 }
@@ -41,7 +43,9 @@ set unknown {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
-    if {[$master isBlock]} {
+    if {[string match spare_g* [$inst getName]]} {
+        set kind spare
+    } elseif {[$master isBlock]} {
         set kind macro
     } elseif {[string match TAPCELL* $name]} {
         set kind tap
@@ -76,3 +80,4 @@ foreach kind $kinds {
 }
 puts [format "%-14s %8d" standard_cells $standard]
 puts [format "%-14s %8d" logic_cells $logic_cells]
+puts [format "%-14s %8d" spare_cells $count(spare)]

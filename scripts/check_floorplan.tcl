@@ -617,6 +617,141 @@ report scan_sync_ends [expr {[dict size $first_stages] == $sync_instances && $sy
     "[dict size $first_stages] synchronizer first stages ($sync_instances lmc_sync in the RTL), chain ends on them: [shorten $end_faults]"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups spare_gNN of place_spares.tcl: the planned number of groups, each
+# with the planned gates and one tie cell; every logic cell within reach of
+# a group; the gates, tie cells and tie nets dont_touch, and the inputs of
+# every unused gate on its own group's tie net. A gate that a metal-only
+# change has used (its output connected) is counted, not held to its tie.
+set planned_groups [flow_setting flow/place_spares.tcl planned_groups]
+set spare_reach    15.0
+set spare_text     [read [set channel [open flow/place_spares.tcl]]]
+close $channel
+if {![regexp {set group_cells \{([^\}]*)\}} $spare_text -> group_cells] || [llength $group_cells] % 3} {
+    error "check_floorplan: no group_cells list in flow/place_spares.tcl"
+}
+set planned_members {}
+foreach {master_name kind count} $group_cells {
+    for {set i 0} {$i < $count} {incr i} {
+        dict set planned_members $kind$i $master_name
+    }
+}
+if {![regexp -line {^set tie_master\s+(\S+)\s*$} $spare_text -> tie_master]} {
+    error "check_floorplan: no tie_master in flow/place_spares.tcl"
+}
+dict set planned_members tie $tie_master
+
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group member]} {
+        dict set spare_groups $group $member $inst
+    }
+}
+set group_faults {}
+set tie_faults   {}
+set used_gates   {}
+set group_boxes  {}
+dict for {group members} $spare_groups {
+    if {[lsort [dict keys $members]] ne [lsort [dict keys $planned_members]]} {
+        lappend group_faults "$group ([dict size $members] cells)"
+        continue
+    }
+    set box {}
+    dict for {member inst} $members {
+        if {[[$inst getMaster] getName] ne [dict get $planned_members $member]} {
+            lappend group_faults "$group $member [[$inst getMaster] getName]"
+        }
+        if {![$inst isDoNotTouch]} {
+            lappend tie_faults "[$inst getName] not dont_touch"
+        }
+        set b [$inst getBBox]
+        if {$box eq {}} {
+            set box [corners $b]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] \
+                [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
+        }
+    }
+    lappend group_boxes $box
+    set tie_net [[[dict get $members tie] findITerm L] getNet]
+    if {$tie_net eq "NULL" || [$tie_net getName] ne "${group}_tie_lo"} {
+        lappend tie_faults "$group tie drives no ${group}_tie_lo"
+        continue
+    }
+    if {![$tie_net isDoNotTouch]} {
+        lappend tie_faults "[$tie_net getName] not dont_touch"
+    }
+    dict for {member inst} $members {
+        if {$member eq "tie"} {
+            continue
+        }
+        set used 0
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {$used} {
+            lappend used_gates [$inst getName]
+            continue
+        }
+        foreach iterm $inputs {
+            if {[$iterm getNet] ne $tie_net} {
+                lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] off its tie"
+            }
+        }
+    }
+}
+report spare_groups [expr {[dict size $spare_groups] == $planned_groups && ![llength $group_faults]}] \
+    "[dict size $spare_groups] groups (plan $planned_groups) of [dict size $planned_members] cells; faults: [shorten $group_faults]"
+report spare_ties [expr {[dict size $spare_groups] > 0 && ![llength $tie_faults]}] \
+    "gates, tie cells and tie nets dont_touch, unused inputs tied in their group, [llength $used_gates] gates used; faults: [shorten $tie_faults]"
+
+# The greatest distance from the centre of a logic cell (not a spare, tap,
+# filler, decap or macro) to the nearest group's box
+set farthest 0.0
+set farthest_name none
+if {[llength $group_boxes]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name] || [string match spare_g* [$inst getName]]} {
+            continue
+        }
+        set b [$inst getBBox]
+        set cx [expr {([$b xMin] + [$b xMax]) / 2.0}]
+        set cy [expr {([$b yMin] + [$b yMax]) / 2.0}]
+        set nearest {}
+        foreach box $group_boxes {
+            lassign $box x0 y0 x1 y1
+            set dx [expr {$cx < $x0 ? $x0 - $cx : ($cx > $x1 ? $cx - $x1 : 0.0)}]
+            set dy [expr {$cy < $y0 ? $y0 - $cy : ($cy > $y1 ? $cy - $y1 : 0.0)}]
+            set d2 [expr {$dx * $dx + $dy * $dy}]
+            if {$nearest eq {} || $d2 < $nearest} {
+                set nearest $d2
+            }
+        }
+        set distance [expr {sqrt($nearest) / $dbu}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_name [$inst getName]
+        }
+    }
+}
+report spare_reach [expr {[llength $group_boxes] > 0 && $farthest <= $spare_reach}] \
+    [format "farthest logic cell %.2f um from a group (at most %.1f): %s" $farthest $spare_reach $farthest_name]
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
