@@ -31,6 +31,7 @@ include model/model.mk
 include flow/flow.mk
 -include flow/backend.mk
 include flow/revb.mk
+include flow/eco1.mk
 include flow/handoff.mk
 include flow/check.mk
 include flow/tests.mk
