@@ -319,6 +319,9 @@ if {[llength $changed]} {
     # again, at most twice.
     for {set attempt 1} {1} {incr attempt} {
         file delete $drc_report
+        # The error that catch returns holds only the message's code; the
+        # pin is named in the router's log line, which the tee keeps.
+        utl::teeStringBegin
         set failed [catch {
             detailed_route \
                 -output_drc           $drc_report \
@@ -326,10 +329,12 @@ if {[llength $changed]} {
                 -drc_report_iter_step 10 \
                 -verbose              1
         } message]
+        set output [utl::teeStringEnd]
         if {!$failed} {
             break
         }
-        set blocked [nets_in_message $message]
+        set lines [lsearch -all -inline [split $output \n] "*DRT-1231*"]
+        set blocked [nets_in_message [join [concat [list $message] $lines] \n]]
         puts "eco: detailed route attempt $attempt stopped: $message"
         if {$attempt >= 3 || ![dict size $blocked]} {
             error "eco: detailed route stopped: $message"
