@@ -49,12 +49,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# ECO1_CHANGED_NETS: the number of nets that the ECO connects anew, from
-# its own list of spare cells used and nets changed (about 4 to 10). It
-# stands at -1, which no run meets, until that list exists.
+# The nets that CR1 changes: the delta of eco/cr1_metal (13 nets: six new
+# and seven existing nets that gain or lose a pin) and the tie nets of the
+# spare groups that give its gates (two). Only these may be routed again.
 [[goal]]
 figure = "nets_rerouted"
-max    = -1
+max    = 15
 
 # Revision B's port budgets (Requirements, Revision B). For each key the
 # first matching entry binds, and the locked limits' fetch_rsp_* and pix_*

@@ -1,0 +1,80 @@
+# ============================================================================
+# metal_eco.mk : metal-only change on a revision's final database
+# ============================================================================
+# Included by the top Makefile after flow/backend.mk and flow/revb.mk,
+# whose run_openroad, stream_gds, ASAP7_LEFS, GDS_STAMP, content_stamp,
+# ECO_ODB and REVB_ODB it uses.
+#
+# $(call metal_eco,start odb,change script,folder,environment) makes a
+# metal-only change in five sessions, with working files in
+# folder/metal_eco:
+#   1. flow/metal_eco.tcl         patch: the change script on the start
+#                                 database; changed nets lose their wires
+#   2. flow/metal_eco_route.tcl   route of the changed nets in a scratch
+#                                 session from the DEF, every other net
+#                                 held as special wires
+#   3. flow/metal_eco_held.py     the held wiring equals the patched wiring
+#   4. flow/metal_eco_splice.tcl  new wires into the patched database:
+#                                 folder/6_final.odb, .def and .v
+#   5. flow/metal_eco_compare.tcl report (folder/metal_eco/report.txt):
+#                                 changed nets and their layers, every
+#                                 other net's wiring and every cell against
+#                                 the start
+# The fourth argument adds environment settings for the change script.
+# A run starts by removing the folder's earlier working files and views.
+# The GDS is the flow's (stream_gds of flow/backend.mk), from folder's DEF.
+# Every step stops the make on a failure.
+
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_splice.tcl \
+                     flow/metal_eco_compare.tcl flow/metal_eco_wires.tcl flow/metal_eco_held.py \
+                     $(FLOW_COMMON) flow/views.tcl
+
+define metal_eco
+	rm -rf $(3)/metal_eco $(3)/6_final.odb $(3)/6_final.def $(3)/6_final.v $(3)/6_final.gds
+	mkdir -p $(3)/metal_eco
+	$(call run_openroad,flow/metal_eco.tcl,$(3)/metal_eco/1_patch.log,METAL_ECO_START=$(1) METAL_ECO_WORK=$(3)/metal_eco CHANGE_TCL=$(2) $(4))
+	$(call run_openroad,flow/metal_eco_route.tcl,$(3)/metal_eco/2_route.log,METAL_ECO_WORK=$(3)/metal_eco)
+	set -o pipefail; python3 flow/metal_eco_held.py $(foreach lef,$(ASAP7_LEFS),--lef $(lef)) \
+		$(3)/metal_eco/patched.def $(3)/metal_eco/held.def $(3)/metal_eco/held.txt 2>&1 | tee $(3)/metal_eco/3_held.log
+	$(call run_openroad,flow/metal_eco_splice.tcl,$(3)/metal_eco/4_splice.log,METAL_ECO_WORK=$(3)/metal_eco METAL_ECO_DIR=$(3))
+	$(call run_openroad,flow/metal_eco_compare.tcl,$(3)/metal_eco/5_compare.log,METAL_ECO_START=$(1) METAL_ECO_WORK=$(3)/metal_eco METAL_ECO_DIR=$(3))
+endef
+
+# ----------------------------------------------------------------------------
+# CR1 by metal only: eco1 on the base, revb_eco1 on revision B
+# ----------------------------------------------------------------------------
+
+# The delta comes from the revision's own netlist (eco/cr1_metal), and
+# flow/cr1_change.tcl maps it onto the nearest free spares.
+CR1_CHANGE_TCL := flow/cr1_change.tcl
+CR1_DELTA_PY   := eco/cr1_metal/find_delta.py eco/cr1_metal/netlist_cone.py
+
+# $(call metal_eco_variant,name,start odb): rules for $(FLOW_BUILD)/name,
+# with variables METAL_name_DIR, _ODB, _DEF, _GDS and a target name
+define metal_eco_variant
+METAL_$(1)_DIR   := $(FLOW_BUILD)/$(1)
+METAL_$(1)_ODB   := $(FLOW_BUILD)/$(1)/6_final.odb
+METAL_$(1)_DEF   := $(FLOW_BUILD)/$(1)/6_final.def
+METAL_$(1)_GDS   := $(FLOW_BUILD)/$(1)/6_final.gds
+METAL_$(1)_STAMP := $$(call content_stamp,metal_eco_$(1),$(METAL_ECO_SCRIPTS) $(CR1_CHANGE_TCL) $(CR1_DELTA_PY),$(FLOW_DONT_USE))
+
+# The routing session's result repeats at a fixed thread count: 8, as the
+# base's ECO stage. A FLOW_THREADS on make's command line overrides it.
+$$(METAL_$(1)_ODB): FLOW_THREADS := 8
+
+$$(METAL_$(1)_ODB): $(2) $$(METAL_$(1)_STAMP)
+	mkdir -p $$(METAL_$(1)_DIR)
+	set -o pipefail; python3 eco/cr1_metal/find_delta.py $(basename $(2)).v $$(METAL_$(1)_DIR)/cr1_delta.tcl 2>&1 | tee $$(METAL_$(1)_DIR)/cr1_delta.log
+	$$(call metal_eco,$(2),$(CR1_CHANGE_TCL),$$(METAL_$(1)_DIR),CR1_DELTA=$$(METAL_$(1)_DIR)/cr1_delta.tcl)
+
+$$(METAL_$(1)_DEF): $$(METAL_$(1)_ODB)
+
+$$(METAL_$(1)_GDS): $$(METAL_$(1)_DEF) $$(GDS_STAMP)
+	$$(call stream_gds,$$(METAL_$(1)_DIR))
+
+.PHONY: $(1)
+$(1): $$(METAL_$(1)_ODB) $$(METAL_$(1)_GDS)
+endef
+
+$(eval $(call metal_eco_variant,eco1,$(ECO_ODB)))
+$(eval $(call metal_eco_variant,revb_eco1,$(REVB_ODB)))
