@@ -130,6 +130,90 @@ proc swap_slew_drivers {margin} {
     return $swaps
 }
 
+# Hold by threshold flavour: on each hold path at FF under the target
+# (2 ps, kept against the difference between this extraction and sign-off's), a
+# cell of the data path, from the endpoint back, takes the next slower
+# flavour (SL, then L, then R) of the same width, and keeps
+# it only where the hold slack rises and setup at SS stays at or above
+# the smaller of its value before and the margin. A swap keeps the layout's
+# wires, where a new buffer makes the router revisit its neighbours (r14:
+# 578 spacing markers on clock wires that no change touched). What the
+# swaps leave is left to repair_timing's buffers.
+proc swap_hold_cells {hold_target setup_margin} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set order {SL L R}
+    set swaps 0
+    set tried {}
+    for {set round 1} {$round <= 20} {incr round} {
+        set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+            -group_path_count 20 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            break
+        }
+        set path     [lindex $paths 0]
+        set slack    [sta::time_sta_ui [$path slack]]
+        set end_pin  [$path pin]
+        set endpoint [get_full_name $end_pin]
+        set setup_floor [expr {min([sta::worst_slack -corner slow -max], $setup_margin)}]
+        # Cells of the path, endpoint first, up to the launching register:
+        # the clock tree in front of it is never swapped. The data path
+        # cells nearest the endpoint are tried first, the endpoint's own
+        # register last.
+        set cells {}
+        foreach pin [[$path path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [get_full_name $cell] in $cells} {
+                continue
+            }
+            lappend cells [get_full_name $cell]
+            set master [get_property [get_lib_cells -of_objects $cell] name]
+            if {[llength $cells] > 1 && [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+                break
+            }
+        }
+        set done 0
+        foreach name [concat [lrange $cells 1 end] [lrange $cells 0 0]] {
+            if {[dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set index [lsearch -exact $order [master_flavour $master]]
+            if {$index < 0 || $index == [llength $order] - 1} {
+                continue
+            }
+            set slower [$db findMaster [flavour_base $master]_[lindex $order [expr {$index + 1}]]]
+            if {$slower eq "NULL" || [$slower getWidth] != [[$inst getMaster] getWidth]} {
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster $slower
+            set again [find_timing_paths -path_delay min -corner fast -to $end_pin -group_path_count 1]
+            set hold_after  [sta::time_sta_ui [[lindex $again 0] slack]]
+            set setup_after [sta::worst_slack -corner slow -max]
+            if {$hold_after > $slack && $setup_after >= $setup_floor} {
+                puts [format "eco: hold at %s %.1f -> %.1f ps: %s %s -> %s (worst setup at SS %.1f ps)" \
+                    $endpoint $slack $hold_after $name $master [$slower getName] $setup_after]
+                incr swaps
+                set done 1
+                break
+            }
+            $inst swapMaster $old
+        }
+        if {!$done} {
+            puts [format "eco: hold at %s (%.1f ps): no flavour swap on its path helps" $endpoint $slack]
+            break
+        }
+    }
+    puts "eco: $swaps threshold flavour swaps for hold, worst hold at FF [format %.1f [sta::worst_slack -corner fast -min]] ps"
+    return $swaps
+}
+
 # ECO_REPAIR=0 leaves out the repair: the stage then only renames, and the
 # layout stays as routed.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
@@ -146,14 +230,16 @@ if {$repair} {
     # swapped inside it marks the cell's nets dirty, and closing it then
     # destroys their wires (r11: three nets left open at sign-off's LVS).
     swap_slew_drivers $eco_slew_margin
-    global_route -start_incremental
-    repair_design -slew_margin $eco_slew_margin -cap_margin 10 -verbose
 
     # Scan inputs carry a hold budget in shift mode only (zero at the mean
     # clock arrival), as in the global-route stage.
     unset_path_exceptions -hold -from [get_ports scan_in*]
     set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
+
+    swap_hold_cells 2.0 5.0
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin 10 -verbose
 
     # Hold is repaired where it misses on these parasitics, with no margin:
     # the stage's timing and sign-off's agreed on r10 (+2.0 ps at FF against
