@@ -78,3 +78,34 @@ endef
 
 $(eval $(call metal_eco_variant,eco1,$(ECO_ODB)))
 $(eval $(call metal_eco_variant,revb_eco1,$(REVB_ODB)))
+
+# ----------------------------------------------------------------------------
+# The empty change on the base's final database
+# ----------------------------------------------------------------------------
+
+# The method run with a change script that changes nothing: no net may be
+# routed again and the comparison must find every net and cell as it was
+# (design review, finding S1).
+METAL_EMPTY_DIR   := $(FLOW_BUILD)/eco_empty
+METAL_EMPTY_ODB   := $(METAL_EMPTY_DIR)/6_final.odb
+METAL_EMPTY_STAMP := $(call content_stamp,metal_eco_empty,$(METAL_ECO_SCRIPTS) eco/empty_change.tcl,$(FLOW_DONT_USE))
+
+$(METAL_EMPTY_ODB): FLOW_THREADS := 8
+
+$(METAL_EMPTY_ODB): $(ECO_ODB) $(METAL_EMPTY_STAMP)
+	$(call metal_eco,$(ECO_ODB),eco/empty_change.tcl,$(METAL_EMPTY_DIR))
+
+.PHONY: metal_eco_empty
+metal_eco_empty: $(METAL_EMPTY_ODB)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO variants
+# ----------------------------------------------------------------------------
+
+# RECORD as for the base (Makefile): --record renews runs/signoff.csv.
+.PHONY: eco1_signoff revb_eco1_signoff
+eco1_signoff: eco1 eco1-synth
+	$(SIGNOFF) run signoff/luma_mc_eco1.toml -j $(THREADS) $(RECORD)
+
+revb_eco1_signoff: revb_eco1 eco1-synth
+	$(SIGNOFF) run signoff/luma_mc_revb_eco1.toml -j $(THREADS) $(RECORD)
