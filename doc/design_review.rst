@@ -238,6 +238,17 @@ I11    Revision B moved the residual pins 120 um       serious   A BUFx12f at ea
 I12    Revision B's reset crossing entry named mode    minor     The entry names func_revb too                     sign-off crossings on            pass
        func only, so the resets' crossings in its                                                                  revision B (r13)
        mode func_revb were unlisted (r12).
+I13    The ECO stage's retry after DRT-1231 (a pin     serious   The router's output is teed and the DRT-1231      ECO stage of r14 (retry routed   pass
+       without access point) read the pin from the               line read from it; the pin's net loses its        _009418_ and went on)
+       error that catch returns, which holds only                wires and the route runs again
+       the code, so it stopped the stage at once
+       (r14, first ECO run).
+I14    One hold buffer placed by the ECO stage made    serious   Hold under 2 ps at FF is first mended by slower   ECO stage of r14: 2 flavour      pass
+       the router revisit the block: 64 passes and               threshold flavours of data-path cells (same       swaps, 0 cells new, no route;
+       70 minutes, ending on 578 spacing markers on              footprint, no route), setup at SS kept at 5 ps    sign-off of r14
+       clock wires that no change touched (r14,                  or more, the clock tree never swapped; the
+       second ECO run; the cause in the router is                router-reread row of the pending list stays
+       the router-reread item of the pending list).              open
 =====  ==============================================  ========  ================================================  ===============================  ============
 
 5. Review of the plan for release 1.1
