@@ -146,3 +146,23 @@ endef
 
 $(eval $(call metal_eco_clock,eco1,$(ECO_ODB),luma_mc,func,the base))
 $(eval $(call metal_eco_clock,revb_eco1,$(REVB_ODB),luma_mc-revb,func_revb,revision B))
+
+# ----------------------------------------------------------------------------
+# The project's own checks on the ECO variants
+# ----------------------------------------------------------------------------
+
+# The floorplan, pin, scan and spare rules (the spare gates that CR1 used
+# are counted, not held to their ties), utilization and the cell count of
+# the variant's final database, into FLOW_BUILD/variant/checks.
+define metal_eco_checks
+.PHONY: $(1)-checks
+$(1)-checks: $$(METAL_$(1)_ODB)
+	mkdir -p $(FLOW_BUILD)/$(1)/checks
+	set -o pipefail; export INPUT=$$(METAL_$(1)_ODB); \
+	openroad -exit -no_init scripts/utilization.tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/checks/utilization.txt && \
+	openroad -exit -no_init scripts/cell_count.tcl  2>&1 | tee $(FLOW_BUILD)/$(1)/checks/cell_count.txt && \
+	CHECK_REVISION=$(2) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/checks/check_floorplan.txt
+endef
+
+$(eval $(call metal_eco_checks,eco1,base))
+$(eval $(call metal_eco_checks,revb_eco1,revb))
