@@ -12,59 +12,63 @@ It comes in two revisions with the same function, outline, clock tree
 and memory placement: the base, and revision B, the top level's port
 revision (wider fetch response and pixel budgets, residual pins at the
 north end of the west edge), absorbed as an ECO on the routed base.
+Release 1.1 adds 70 groups of spare gates to the layout (770 cells, 1.1%
+of the cells) and change request CR1 made by metal only: the variant
+eco1 on the base and revb_eco1 on revision B (ID 0x4C4D0101; a write to
+STATUS with bit 0 set also clears ERR_COUNT).
 
 ![routed luma_mc base revision, run r11](runs/layout_routed.png)
 
-The picture is the base's final database of run r11: list 0 tile and
-side-record memories along the north edge, list 1 along the south edge,
-the bank pairs facing each other across their slots, and the datapath
-with the first-reference buffers and residual FIFO to the east.
+The picture is the base's final database of run r11 (release 1.0,
+before the spare cells): list 0 tile and side-record memories along the
+north edge, list 1 along the south edge, the bank pairs facing each
+other across their slots, and the datapath with the first-reference
+buffers and residual FIFO to the east. The spare groups of release 1.1
+are mapped in the plan (doc/plan.rst, section 8.6).
 
 ## Targets and results
 
 The table compares the targets of the specification with the measured
-figures of each revision. runs/runs.rst gives each run's commit, record
-and report excerpts.
+figures. runs/runs.rst gives each run's commit, record and report
+excerpts.
 
-- Base, run r11: the whole flow from an empty build folder, synthesis to
-  detailed routing at commit a6c0b0c and the ECO stage, its reports and
-  the whole sign-off run at commit f1077ff (`make signoff
-  RECORD=--record`), recorded in runs/signoff.csv; the release run
-  (`signoff run signoff/luma_mc.toml --release`) on the same database at
-  commit 667e0f9.
-- Revision B, run r13: the revision B stage on r11's final database and
-  its sign-off run (`make revb_signoff RECORD=--record`) at commit
-  dcbf471, recorded in runs/signoff.csv; the release run (`signoff run
-  signoff/luma_mc_revb.toml --release`) on the same database at commit
-  274906e.
+- Base, run r14 (release 1.1): the whole flow with spare cells from an
+  empty build folder, synthesis to detailed routing with the flow files
+  of commit af4fb08 and the ECO stage with those of fb8a841, and its
+  sign-off run (`make signoff_base RECORD=--record`), recorded in
+  runs/signoff.csv.
+- eco1, run r15: CR1 by metal only on r14's final database (`make
+  eco1`, commit e49aecd), its sign-off run (`make eco1_signoff`) and
+  checks.
+- Revision B, run r13 (release 1.0): the revision B stage on r11's final
+  database, without spare cells, at commit dcbf471. Revision B with
+  spare cells (r16) and revb_eco1 on it are not finished in this
+  version of the README; see "What is closed and what is open".
 
 Timing figures are the sign-off command's (extracted parasitics, every
 mode, SS and FF) unless a row says otherwise. Bench figures are from the
-sign-off run's bench.
+sign-off run's bench. Spare cells are counted apart from the logic.
 
-| target | required | base, run r11 | revision B, run r13 |
-|---|---|---|---|
-| bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles (`bench_mb_cycles`) | 168 cycles (same RTL) |
-| latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles (same RTL; equivalence to it passes) |
-| cells | about 50,000 (sign-off ceiling 100,000) | 62,389 synthesized; 67,845 final (58,907 logic) | 67,882 final (58,907 logic; 37 pin buffers added) |
-| utilization (final) | 52% | 52.17% | 52.20% |
-| outline | 2:1, long axis west to east; die at most 35,300 um2 | 265.68 x 132.84 um (35,293 um2) | frozen: same |
-| SLVT share | <= 28% of cells | 4.32% | 4.32% |
-| setup, 842 ps, SS 0.63 V 100 C | >= 0 | +17.7 ps | +16.7 ps |
-| hold, SS and FF, func and shift | >= 0 | +2.6 ps (func, FF); shift mode +4.5 ps at SS, +2.6 ps at FF | +3.8 ps (func, FF); shift mode +4.9 ps at SS, +2.6 ps at FF |
-| fetch response input budget | 337 ps (revision B: 438 ps) | met: +215.6 ps at SS (flow's timing) | met at 438 ps: +113.9 ps at SS (flow's timing); the sign-off budget entries bind |
-| pixel output budget | 337 ps (revision B: 421 ps) | met: +172.2 ps at SS (flow's timing) | met at 421 ps: +89.7 ps at SS (flow's timing) |
-| residual pins | south end of the west edge (revision B: north end) | met; residual inputs +238.5 ps at SS (flow's timing) | moved by 119.472 um, y 120.82 to 131.48 um; residual inputs +157.4 ps at SS (flow's timing) |
-| touched instances | revision B: at most 4% of the base's | -- | 37 added, 0 resized, 0 moved: 0.055% (goal revb_touched_share) |
-| frozen clock tree and memories | revision B: unchanged | -- | unchanged (frozen check: logic, ports, clock_tree, outline, placement); arrivals within 2.4 ps of the base |
-| memory clock ahead of registers at FF | >= 45 ps | 54.7 to 64.9 ps (scripts/check_memory_clock.py) | 55.1 to 64.9 ps |
-| memory input hold at FF, by class | >= 0 | write data +24.8 ps, address +32.9 ps, enable +34.4 ps | write data +25.1 ps, address +32.9 ps, enable +34.2 ps |
-| register clock skew, insertion | -- (aim: skew under 50 ps at SS) | 68.7 ps SS, 49.4 ps FF; insertion 297.9 to 366.6 ps SS, 184.0 to 233.4 ps FF | 67.8 ps SS, 49.5 ps FF; insertion 298.2 to 366.1 ps SS, 184.2 to 233.7 ps FF |
-| hold buffers from the tree's repair | -- (aim: half of r10's 4,490) | 1,828 | frozen tree |
-| router markers, DRC, LVS | 0, pass, pass | 0, pass (29,325 markers of stock rules that the check does not judge; r10: 74,790), pass | 0, pass (29,293 stock-rule markers), pass |
-| static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) |
-| power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed with the release bars; not applicable: frozen, antenna, rebuilt, levels, faults) | SIGNOFF PASS (30 passed with the release bars, frozen among them; not applicable: antenna, rebuilt, levels, faults) |
+| target | required | base, run r14 | eco1, run r15 | revision B, run r13 (release 1.0, no spares) |
+|---|---|---|---|---|
+| bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles (`bench_mb_cycles`) | 168 cycles (patched bench) | 168 cycles (same RTL) |
+| latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles (CR1 changes registers only) | 14 cycles |
+| cells | about 50,000 (sign-off ceiling 100,000) | 62,389 synthesized; 67,834 final (58,904 logic) and 770 spare cells | as r14; 6 spare gates used | 67,882 final (58,907 logic; 37 pin buffers added) |
+| utilization (final) | 52% | 52.36% | 52.36% | 52.20% |
+| outline | 2:1, long axis west to east; die at most 35,300 um2 | 265.68 x 132.84 um (35,293 um2) | frozen: same | frozen: same |
+| SLVT share | <= 28% of cells | 4.26% | as r14 (the spares are LVT) | 4.32% |
+| setup, 842 ps, SS 0.63 V 100 C | >= 0 | +15.1 ps | see runs/runs.rst, section 2.30 | +16.7 ps |
+| hold, SS and FF, func and shift | >= 0 | +0.5 ps (func and shift, FF); +13.4 ps shift at SS | see runs/runs.rst, section 2.30 | +3.8 ps (func, FF) |
+| spare cells | plan: about 1% of the cells, groups on a 20 um pitch, every logic cell within about 15 um | 70 groups of 10 gates and a tie cell; farthest logic cell 13.52 um from a group | 6 gates used in spare_g66 and spare_g67 | none |
+| metal-only change | eco1: no cell added, removed, moved or resized; only the changed nets routed | -- | 0 cells changed of 568,026 (fill and taps included); 15 nets routed (13 of the delta, 2 tie nets), 67,869 nets with the same wiring, 0 router markers | -- |
+| memory clock ahead of registers at FF | >= 45 ps | 55.6 to 65.4 ps (scripts/check_memory_clock.py) | clock tree frozen | 55.1 to 64.9 ps |
+| memory input hold at FF, by class | >= 0 | write data +25.9 ps, address +32.9 ps, enable +35.9 ps | -- | write data +25.1 ps, address +32.9 ps, enable +34.2 ps |
+| register clock skew | -- (aim: skew under 50 ps at SS) | 67.3 ps SS, 48.2 ps FF; insertion 299.5 to 366.7 ps SS | frozen tree | 67.8 ps SS, 49.5 ps FF |
+| hold buffers from the tree's repair | -- (aim: half of r10's 4,490) | 1,859 | frozen tree | frozen tree |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass (29,337 stock-rule markers not judged), pass | 0 in the routing session; sign-off: see section 2.30 | 0, pass, pass |
+| static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | -- | 2.38% VDD, 2.36% VSS |
+| power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | -- | 125.9 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults, record not applicable) | see runs/runs.rst, section 2.30 | SIGNOFF PASS (release 1.0) |
 
 ## Release 1.0
 
@@ -90,10 +94,12 @@ memory input hold, the scan flush of the final netlist and the
 four-state reset simulation).
 
 The base was built from an empty build folder (r11); revision B was
-built on it from the committed stage (r13). The flow files that build
-the base are unchanged since r11. No whole `make signoff` from a clean
-checkout that rebuilds both revisions in one run is recorded in this
-repository for release 1.0.
+built on it from the committed stage (r13). Since then release 1.1 has
+changed the flow (the spare stage, the ECO stage's hold repair by
+threshold flavour), and runs/signoff.csv holds r14's figures for the
+base; release 1.0's record is that file at commit f1077ff. No whole
+`make signoff` from a clean checkout that rebuilds both revisions in one
+run is recorded in this repository for release 1.0.
 
 ## What is closed and what is open
 
@@ -128,6 +134,18 @@ Closed:
 - the hand-off views of both revisions (`make views`), and timing and IR
   excerpts with IR maps under runs/excerpts/base and runs/excerpts/revb.
 
+- release 1.1, as far as built: spare cells in the base (70 groups,
+  placed by query after global placement, dont_touch, check-floorplan's
+  spare rules, seen to fail on a bad input) signed off in r14 with the
+  project's own checks; CR1 as a patch to a copy of the sources (eco/cr1,
+  `make eco1-src`, its bench passing and failing on the base RTL for
+  each part of the change, runs/eco1/bench_negative.rst); CR1's delta
+  found by function on the final netlist and mapped onto spares
+  (eco/cr1_metal, flow/cr1_change.tcl); the metal-only method that routes
+  only the changed nets with every other net held (flow/metal_eco*),
+  its empty change and eco1 on the base (r15), with the list of spare
+  cells used, the changed nets and their layers under runs/eco1.
+
 Open, each a row of signoff/pending with its figure and cause (listed
 misses of the project's own; no sign-off check is open):
 
@@ -146,14 +164,19 @@ misses of the project's own; no sign-off check is open):
   mends slew by threshold flavour without routing, and revision B routes
   every net again from its guides (runs/runs.rst, sections 2.21 and
   2.25);
-- `make signoff` from a clean checkout, which rebuilds both revisions
-  in one run, was last run whole for the base (r11); revision B's part
-  of it ran on that base (r13);
-- release 1.1 (the plan's section on spare cells and the metal-only
-  change CR1) is planned and reviewed, and nothing of it is built: no
-  spare cells in either revision, no CR1 patch, no ECO variants eco1 and
-  revb_eco1, no method that routes only the changed nets. The review's
-  findings S1 to S5 stay open (doc/design_review.rst, section 5).
+- `make signoff` from a clean checkout, which now rebuilds both
+  revisions and both ECO variants in one run, has not been run whole:
+  release 1.1 is not made, and runs/releases.rst lists it as such;
+- revision B with spare cells (r16) and revb_eco1 on it: see the
+  sections on release 1.1 in runs/runs.rst for how far they got;
+- hold at FF on the base is +0.5 ps at sign-off (r14), against +2.6 ps
+  in r11: it passes, with little margin;
+- the metal-only method's empty change ran no router (the router refuses
+  to start with no guides), so that case rests on the net-by-net
+  comparison alone; the method's own test designs and bad inputs were
+  run outside the repository and are not committed;
+- no spare flip-flop is made (plan, section 8.6): a change that needs new
+  state cannot be made by metal only.
 
 RTL freeze is declared again at commit 87a050c (every input pin straight
 into a port register; the reason is r10's worst setup path through the
@@ -182,7 +205,10 @@ Python 3 and rumur (Debian package, for `make model`).
 | `make project-checks` | the project's own checks on the final database (build/luma_mc/eco/report/checks) |
 | `make resid-trial` | revision B's residual pins on the base at global route (build/luma_mc/trial) |
 | `make mutant-proofs` | port-equivalence proofs of the surviving mutants that are equal (`make mutant-proofs-open` for the undecided one) |
-| `make signoff` | both revisions: every base stage to GDS, the base's sign-off run and `make project-checks`, then revision B's stage, its sign-off run and `make revb-checks` (`RECORD=--record` renews runs/signoff.csv for each; `RECORD=--release` applies the release bars) |
+| `make signoff` | both revisions and both ECO variants: every base stage to GDS, the base's sign-off run and `make project-checks`; the metal-only method's empty change, eco1, its sign-off run, checks and clock tree comparison; revision B's stage, its sign-off run and `make revb-checks`; revb_eco1 the same (`RECORD=--record` renews runs/signoff.csv for each; `RECORD=--release` applies the release bars) |
+| `make eco1`, `make revb_eco1` | CR1 by metal only on the base's or revision B's final database (build/luma_mc/eco1, build/luma_mc/revb_eco1); `make eco1_signoff` and `make revb_eco1_signoff` sign them off, `make eco1-checks` and `make eco1-clock` (and the revb_eco1 ones) measure them |
+| `make eco1-src`, `make eco1-synth`, `make eco1-bench`, `make eco1-bench-negative` | the patched copy of the sources for CR1, its synthesis (the equivalence reference), its bench, and the patched bench on copies that lack each part of CR1 (must fail) |
+| `make metal_eco_empty` | the metal-only method with an empty change on the base's final database |
 | `make signoff_base` | the base's part of `make signoff` |
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
 | `make revb-checks` | the project's own checks on revision B's final database (build/luma_mc/revb/report/checks) |
