@@ -256,29 +256,33 @@ I14    One hold buffer placed by the ECO stage made    serious   Hold under 2 ps
 
 The plan's section on release 1.1 (spare cells and the metal-only change
 CR1) was reviewed before it was built. Its findings S1 to S5 are given in
-the following table. None of them is built yet: the result column says
-which run and check is to cover each, and each stays open until that run
-exists.
+the following table, with the runs and checks that cover each so far
+(runs/runs.rst, sections 2.29 and on). Revision B with spare cells and
+revb_eco1 are not yet covered where a row says so.
 
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
 =====  ==============================================  ========  ================================================  ===============================  ============
-S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       run with an empty change (no     open, not
-       keeps markers in wires that it did not change             from the DEF with every other net special and     net rerouted, routing clean);    built
-       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    sign-off of eco1 and revb_eco1
-       reroute every net and fail a nets_rerouted                first run with an empty change                    (frozen base_layers and
-       goal.                                                                                                       clock_tree, nets_rerouted)
-S2     Spare flip-flops that are dont_touch stop the   serious   Spare flip-flops, if any, are scan flip-flops     check-floorplan scan coverage,   open, not
-       tree builder, and one added after the scan                created before the stitch, stitched like any      scan flush simulation, clock     built
-       stitch is on no chain.                                    register, D tied, no dont_touch                   tree build
-S3     Mapping the changed cones of CR1 onto spares    serious   The change is the smallest delta on nets that     list of spare cells used and     open, not
-       takes about 133 gates, far more than a group              already exist (STATUS error clear, ERR_COUNT      nets changed; equiv and rtl      built
-       holds.                                                    load enable, read address decode), about eight    against the patched RTL; the
-                                                                 spare gates                                       patched bench
-S4     Tie cells of the spares split by placement      minor     Spare cells, tie cells and their nets are         check-floorplan utilization on   open, not
-       repair would push utilization over the                    dont_touch                                        the routed databases             built
-       floorplan check's 52.5%.
-S5     The kit has no 2:1 multiplexer, and 40 groups   minor     AO22 with an inverter serves as a multiplexer;    check-floorplan spare rule       open, not
-       leave cells up to 17 um from a group.                     groups on a 20 um pitch, about 55                 (group count, greatest           built
-                                                                                                                   distance from a logic cell)
+S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       make metal_eco_empty on r14      pass on the
+       keeps markers in wires that it did not change             from the DEF with every other net special and     (0 nets routed, every net and    base (r14,
+       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    cell as before); eco1 (r15): 15  r15);
+       reroute every net and fail a nets_rerouted                first run with an empty change                    nets routed, 0 markers, 67,869   revb_eco1
+       goal.                                                                                                       nets unchanged; sign-off frozen  open
+                                                                                                                   (base_layers, clock_tree) of
+                                                                                                                   eco1
+S2     Spare flip-flops that are dont_touch stop the   serious   No spare flip-flop is made (plan, section 8.6):   check-floorplan scan_coverage    pass (r14);
+       tree builder, and one added after the scan                the reserve serves combinational changes; a       on r14 (12,162 of 12,166 on      a change
+       stitch is on no chain.                                    change that needs new state is out of its reach   chains), scan flush of r14       that needs
+                                                                                                                                                    state stays
+                                                                                                                                                    out of reach
+S3     Mapping the changed cones of CR1 onto spares    serious   The change is the smallest delta on nets that     find_delta.py's check on r14     pass on the
+       takes about 133 gates, far more than a group              already exist: six gates (hold enable, ERR_COUNT  (167 registers; fails on a       base (r15);
+       holds.                                                    bit 0, read-data bit 0), found by function        wrong delta); equiv of eco1      revb_eco1
+                                                                                                                   against the patched synthesis    open
+S4     Tie cells of the spares split by placement      minor     Spare cells, tie cells and their nets are         check-floorplan utilization and  pass on the
+       repair would push utilization over the                    dont_touch                                        spare_ties on r14's final        base (r14:
+       floorplan check's 52.5%.                                                                                    database                         52.36%)
+S5     The kit has no 2:1 multiplexer, and 40 groups   minor     AO22 with an inverter serves as a multiplexer     check-floorplan spare_groups     pass on the
+       leave cells up to 17 um from a group.                     (ERR_COUNT bit 0 in CR1); 70 groups on a grid     and spare_reach on r14 (70       base (r14)
+                                                                 of 20.27 x 21.78 um                               groups, 13.52 um at most)
 =====  ==============================================  ========  ================================================  ===============================  ============

@@ -18,7 +18,8 @@ release  commit     release runs                        holds                   
                     revision B: r13's final database    PASS with the project's own checks;     markers (cause not found); no single
                     at 274906e, SIGNOFF PASS, 30        hand-off views, integration notes       clean make signoff of both revisions
                     passed                                                                      recorded here
-1.1      --         not made                            planned: spare cells in both            everything: not built (design review,
-                                                        revisions, CR1 by metal only (eco1,     findings S1 to S5)
-                                                        revb_eco1)
+1.1      --         not made                            built so far: spare cells in the base   release runs; a clean make signoff of all
+                                                        (r14, SIGNOFF PASS) and eco1, CR1 by    four; revision B with spares and
+                                                        metal only on it (r15); see             revb_eco1 where runs/runs.rst does not
+                                                        runs/runs.rst, sections 2.29 on         record them
 =======  =========  ==================================  ======================================  ==========================================
