@@ -52,6 +52,35 @@ resized or moved; r13 added 37 of 67,845 (0.055%), and its list of
 touched instances with their masters and places is
 runs/revb/touched_instances.txt.
 
+1.1 ECO revisions (CR1)
+-----------------------
+
+Release 1.1 adds change request CR1, made by metal only on each revision:
+the variant eco1 on the base and revb_eco1 on revision B. CR1 changes
+the register port only (interface, register map, as patched for the ECO
+revisions in eco/cr1):
+
+* ID reads 0x4C4D0101 (revision field 0x01) instead of 0x4C4D0100. The
+  top and its software tell the revisions apart by this field: 0x00 for
+  the base and revision B, 0x01 for eco1 and revb_eco1. Revision B and
+  the base are told apart by their views, not by ID.
+* A write to STATUS with bit 0 set also clears ERR_COUNT; an error event
+  in the same cycle leaves ERR_COUNT at 1, as a clear by a write to
+  ERR_COUNT does.
+
+Everything else stays as in the revision that the variant starts from:
+ports, pins, outline, supply pins, every cell and its place (the spare
+gates that CR1 uses were placed in that revision), the clock tree and
+the memories. Only the changed nets carry new wires: 15 on eco1 (r15),
+listed with their layers in runs/eco1/metal_eco_report.txt, and the six
+spare gates used are listed in runs/eco1/spares_used.txt. The function
+outside the register port, the latency and the port budgets are those
+of the starting revision. The final database, DEF, netlist and GDS of
+an ECO variant are in its own folder (build/luma_mc/eco1,
+build/luma_mc/revb_eco1) and must not be mixed with those of the
+revision it starts from; the hand-off views of section 10 (make views)
+are not yet written for the ECO variants.
+
 2. Pins
 =======
 
