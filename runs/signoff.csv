@@ -13,6 +13,20 @@ luma_mc,setup_slack_ns,0.015116
 luma_mc,synth_cells,62389
 luma_mc,timed_endpoints,51066
 luma_mc,wire_length_um,446041
+luma_mc-eco1,bench_mb_cycles,168
+luma_mc-eco1,cell_area_um2,10078
+luma_mc-eco1,core_area_um2,34436.8
+luma_mc-eco1,die_area_um2,35292.9
+luma_mc-eco1,excepted_endpoints,1880
+luma_mc-eco1,exceptions,13
+luma_mc-eco1,hold_slack_ns,0.000273
+luma_mc-eco1,max_delays_ns,15.842
+luma_mc-eco1,period_ns,0.842
+luma_mc-eco1,power_mw,125.889
+luma_mc-eco1,setup_slack_ns,0.015116
+luma_mc-eco1,synth_cells,62316
+luma_mc-eco1,timed_endpoints,51066
+luma_mc-eco1,wire_length_um,446154
 luma_mc-revb,bench_mb_cycles,168
 luma_mc-revb,cell_area_um2,10020.9
 luma_mc-revb,core_area_um2,34436.8

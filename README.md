@@ -42,8 +42,10 @@ excerpts.
   checks.
 - Revision B, run r13 (release 1.0): the revision B stage on r11's final
   database, without spare cells, at commit dcbf471. Revision B with
-  spare cells (r16) and revb_eco1 on it are not finished in this
-  version of the README; see "What is closed and what is open".
+  spare cells (r16, on r14) was built and passes the project's own
+  checks but fails sign-off on hold (-0.2 ps at FF, one endpoint);
+  revb_eco1 (r17) was built on it (runs/runs.rst, sections 2.31 and
+  2.32).
 
 Timing figures are the sign-off command's (extracted parasitics, every
 mode, SS and FF) unless a row says otherwise. Bench figures are from the
@@ -57,18 +59,18 @@ sign-off run's bench. Spare cells are counted apart from the logic.
 | utilization (final) | 52% | 52.36% | 52.36% | 52.20% |
 | outline | 2:1, long axis west to east; die at most 35,300 um2 | 265.68 x 132.84 um (35,293 um2) | frozen: same | frozen: same |
 | SLVT share | <= 28% of cells | 4.26% | as r14 (the spares are LVT) | 4.32% |
-| setup, 842 ps, SS 0.63 V 100 C | >= 0 | +15.1 ps | see runs/runs.rst, section 2.30 | +16.7 ps |
-| hold, SS and FF, func and shift | >= 0 | +0.5 ps (func and shift, FF); +13.4 ps shift at SS | see runs/runs.rst, section 2.30 | +3.8 ps (func, FF) |
+| setup, 842 ps, SS 0.63 V 100 C | >= 0 | +15.1 ps | +15.1 ps | +16.7 ps |
+| hold, SS and FF, func and shift | >= 0 | +0.5 ps (func and shift, FF); +13.4 ps shift at SS | +0.3 ps (FF) | +3.8 ps (func, FF) |
 | spare cells | plan: about 1% of the cells, groups on a 20 um pitch, every logic cell within about 15 um | 70 groups of 10 gates and a tie cell; farthest logic cell 13.52 um from a group | 6 gates used in spare_g66 and spare_g67 | none |
 | metal-only change | eco1: no cell added, removed, moved or resized; only the changed nets routed | -- | 0 cells changed of 568,026 (fill and taps included); 15 nets routed (13 of the delta, 2 tie nets), 67,869 nets with the same wiring, 0 router markers | -- |
 | memory clock ahead of registers at FF | >= 45 ps | 55.6 to 65.4 ps (scripts/check_memory_clock.py) | clock tree frozen | 55.1 to 64.9 ps |
 | memory input hold at FF, by class | >= 0 | write data +25.9 ps, address +32.9 ps, enable +35.9 ps | -- | write data +25.1 ps, address +32.9 ps, enable +34.2 ps |
 | register clock skew | -- (aim: skew under 50 ps at SS) | 67.3 ps SS, 48.2 ps FF; insertion 299.5 to 366.7 ps SS | frozen tree | 67.8 ps SS, 49.5 ps FF |
 | hold buffers from the tree's repair | -- (aim: half of r10's 4,490) | 1,859 | frozen tree | frozen tree |
-| router markers, DRC, LVS | 0, pass, pass | 0, pass (29,337 stock-rule markers not judged), pass | 0 in the routing session; sign-off: see section 2.30 | 0, pass, pass |
-| static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | -- | 2.38% VDD, 2.36% VSS |
-| power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | -- | 125.9 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults, record not applicable) | see runs/runs.rst, section 2.30 | SIGNOFF PASS (release 1.0) |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass (29,337 stock-rule markers not judged), pass | **3 Corner_Spacing markers at sign-off** (0 in the routing session), DRC pass, LVS pass | 0, pass, pass |
+| static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | 2.38% VDD | 2.38% VDD, 2.36% VSS |
+| power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW | 125.9 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults, record not applicable) | **SIGNOFF FAIL**: 28 passed (frozen with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted), routing failed | SIGNOFF PASS (release 1.0) |
 
 ## Release 1.0
 
@@ -167,8 +169,18 @@ misses of the project's own; no sign-off check is open):
 - `make signoff` from a clean checkout, which now rebuilds both
   revisions and both ECO variants in one run, has not been run whole:
   release 1.1 is not made, and runs/releases.rst lists it as such;
-- revision B with spare cells (r16) and revb_eco1 on it: see the
-  sections on release 1.1 in runs/runs.rst for how far they got;
+- eco1 (r15) fails sign-off routing on three Corner_Spacing markers
+  between new wires of changed nets and held wires next to spare_g66:
+  the routing session of the metal-only method reported 0 markers, so
+  the router does not apply corner spacing against nets held as special
+  wires (signoff/pending, metal-eco-corner). Everything else of eco1
+  passes, the frozen check with base_layers and clock_tree and the
+  goals of no cell added, moved, resized or removed among it;
+- revision B with spare cells (r16) fails sign-off hold by 0.2 ps at FF
+  on one register-to-register path (main_codes[2] to
+  u_upsamp.hist_new_codes[2]): its stage repairs hold with no margin
+  before routing every net again. revb_eco1 (r17) is built on it and
+  not signed off;
 - hold at FF on the base is +0.5 ps at sign-off (r14), against +2.6 ps
   in r11: it passes, with little margin;
 - the metal-only method's empty change ran no router (the router refuses
