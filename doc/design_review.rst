@@ -263,22 +263,26 @@ revb_eco1 are not yet covered where a row says so.
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
 =====  ==============================================  ========  ================================================  ===============================  ============
-S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       make metal_eco_empty on r14      pass on the
-       keeps markers in wires that it did not change             from the DEF with every other net special and     (0 nets routed, every net and    base (r14,
-       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    cell as before); eco1 (r15): 15  r15);
-       reroute every net and fail a nets_rerouted                first run with an empty change                    nets routed, 0 markers, 67,869   revb_eco1
-       goal.                                                                                                       nets unchanged; sign-off frozen  open
-                                                                                                                   (base_layers, clock_tree) of
-                                                                                                                   eco1
+S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       make metal_eco_empty on r14      fail: the
+       keeps markers in wires that it did not change             from the DEF with every other net special and     (0 nets routed, every net and    wires are
+       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    cell as before); eco1 (r15): 15  held, but
+       reroute every net and fail a nets_rerouted                first run with an empty change                    nets routed, 67,869 nets         sign-off
+       goal.                                                                                                       unchanged; sign-off frozen       routing
+                                                                                                                   (base_layers, clock_tree) and    finds 3
+                                                                                                                   goals (nets_rerouted 15) pass,   corner-
+                                                                                                                   routing fails (3 Corner_Spacing  spacing
+                                                                                                                   markers the session missed)      markers
 S2     Spare flip-flops that are dont_touch stop the   serious   No spare flip-flop is made (plan, section 8.6):   check-floorplan scan_coverage    pass (r14);
        tree builder, and one added after the scan                the reserve serves combinational changes; a       on r14 (12,162 of 12,166 on      a change
        stitch is on no chain.                                    change that needs new state is out of its reach   chains), scan flush of r14       that needs
                                                                                                                                                     state stays
                                                                                                                                                     out of reach
 S3     Mapping the changed cones of CR1 onto spares    serious   The change is the smallest delta on nets that     find_delta.py's check on r14     pass on the
-       takes about 133 gates, far more than a group              already exist: six gates (hold enable, ERR_COUNT  (167 registers; fails on a       base (r15);
-       holds.                                                    bit 0, read-data bit 0), found by function        wrong delta); equiv of eco1      revb_eco1
-                                                                                                                   against the patched synthesis    open
+       takes about 133 gates, far more than a group              already exist: six gates (hold enable, ERR_COUNT  and r16 (167 registers; fails    base (r15:
+       holds.                                                    bit 0, read-data bit 0), found by function        on a wrong delta); sign-off      equiv);
+                                                                                                                   equiv of eco1 against the        revb_eco1
+                                                                                                                   patched synthesis                not signed
+                                                                                                                                                    off
 S4     Tie cells of the spares split by placement      minor     Spare cells, tie cells and their nets are         check-floorplan utilization and  pass on the
        repair would push utilization over the                    dont_touch                                        spare_ties on r14's final        base (r14:
        floorplan check's 52.5%.                                                                                    database                         52.36%)
