@@ -28,17 +28,17 @@ luma_mc-eco1,synth_cells,62316
 luma_mc-eco1,timed_endpoints,51066
 luma_mc-eco1,wire_length_um,446154
 luma_mc-revb,bench_mb_cycles,168
-luma_mc-revb,cell_area_um2,10020.9
+luma_mc-revb,cell_area_um2,10087.7
 luma_mc-revb,core_area_um2,34436.8
 luma_mc-revb,die_area_um2,35292.9
 luma_mc-revb,excepted_endpoints,2386
 luma_mc-revb,exceptions,13
-luma_mc-revb,hold_slack_ns,0.002613
+luma_mc-revb,hold_slack_ns,-0.000197
 luma_mc-revb,max_delays_ns,15.842
 luma_mc-revb,period_ns,0.842
-luma_mc-revb,power_mw,125.925
-luma_mc-revb,revb_touched_share,0.000545361
-luma_mc-revb,setup_slack_ns,0.016723
+luma_mc-revb,power_mw,125.934
+luma_mc-revb,revb_touched_share,0.000539327
+luma_mc-revb,setup_slack_ns,0.018254
 luma_mc-revb,synth_cells,62389
 luma_mc-revb,timed_endpoints,76599
-luma_mc-revb,wire_length_um,449950
+luma_mc-revb,wire_length_um,450532
