@@ -18,8 +18,9 @@ release  commit     release runs                        holds                   
                     revision B: r13's final database    PASS with the project's own checks;     markers (cause not found); no single
                     at 274906e, SIGNOFF PASS, 30        hand-off views, integration notes       clean make signoff of both revisions
                     passed                                                                      recorded here
-1.1      --         not made                            built so far: spare cells in the base   release runs; a clean make signoff of all
-                                                        (r14, SIGNOFF PASS) and eco1, CR1 by    four; revision B with spares and
-                                                        metal only on it (r15); see             revb_eco1 where runs/runs.rst does not
-                                                        runs/runs.rst, sections 2.29 on         record them
+1.1      --         not made                            built so far: spare cells in the base   eco1 fails sign-off routing (3 corner-
+                                                        (r14, SIGNOFF PASS); eco1, CR1 by       spacing markers); revision B with spares
+                                                        metal only on it (r15); revision B      fails hold by 0.2 ps; revb_eco1 not signed
+                                                        with spares (r16) and revb_eco1 (r17)   off; no clean make signoff of all four and
+                                                        (runs/runs.rst, sections 2.29 on)       no release runs
 =======  =========  ==================================  ======================================  ==========================================
