@@ -42,3 +42,17 @@ luma_mc-revb,setup_slack_ns,0.018254
 luma_mc-revb,synth_cells,62389
 luma_mc-revb,timed_endpoints,76599
 luma_mc-revb,wire_length_um,450532
+luma_mc-revb_eco1,bench_mb_cycles,168
+luma_mc-revb_eco1,cell_area_um2,10087.7
+luma_mc-revb_eco1,core_area_um2,34436.8
+luma_mc-revb_eco1,die_area_um2,35292.9
+luma_mc-revb_eco1,excepted_endpoints,2386
+luma_mc-revb_eco1,exceptions,13
+luma_mc-revb_eco1,hold_slack_ns,-0.000197
+luma_mc-revb_eco1,max_delays_ns,15.842
+luma_mc-revb_eco1,period_ns,0.842
+luma_mc-revb_eco1,power_mw,125.934
+luma_mc-revb_eco1,setup_slack_ns,0.018254
+luma_mc-revb_eco1,synth_cells,62316
+luma_mc-revb_eco1,timed_endpoints,76599
+luma_mc-revb_eco1,wire_length_um,450645
