@@ -39,7 +39,7 @@ CTSR_STAMP    := $(call content_stamp,cts_repair,flow/cts_repair.tcl flow/clock_
 GRT_STAMP     := $(call content_stamp,route_global,flow/route_global.tcl $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 ROUTE_STAMP   := $(call content_stamp,route,flow/route.tcl $(BACKEND_TCL),$(FLOW_DONT_USE))
 ECO_REPAIR    ?= 1
-ECO_STAMP     := $(call content_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl $(VIEWS_TCL) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE) ECO_REPAIR=$(ECO_REPAIR))
+ECO_STAMP     := $(call content_stamp,eco,flow/eco.tcl flow/flavour_swap.tcl flow/eco_extract.tcl flow/eco_names.tcl $(VIEWS_TCL) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE) ECO_REPAIR=$(ECO_REPAIR))
 GDS_STAMP     := $(call content_stamp,gds,flow/backend.mk,$(FLOW_HOME))
 BREPORT_STAMP := $(call content_stamp,backend_report,$(STAGE_REPORT) $(BACKEND_TCL) $(FLOW_SDC),$(FLOW_DONT_USE))
 

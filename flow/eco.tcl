@@ -68,14 +68,8 @@ set_dont_use [flow_dont_use]
 
 set eco_slew_margin 10
 
-# The flavour of a master name (the last field: L, R or SL), and the name
-# without it
-proc master_flavour {name} {
-    return [lindex [split $name _] end]
-}
-proc flavour_base {name} {
-    return [join [lrange [split $name _] 0 end-1] _]
-}
+# master_flavour, flavour_base and swap_hold_cells
+source flow/flavour_swap.tcl
 
 # Each driver of a net over the tightened limit takes the next faster
 # flavour (R, then L, then SL) while one is left and the net stays over;
@@ -127,90 +121,6 @@ proc swap_slew_drivers {margin} {
         }
     }
     puts "eco: $swaps threshold flavour swaps for slew"
-    return $swaps
-}
-
-# Hold by threshold flavour: on each hold path at FF under the target
-# (2 ps, kept against the difference between this extraction and sign-off's), a
-# cell of the data path, from the endpoint back, takes the next slower
-# flavour (SL, then L, then R) of the same width, and keeps
-# it only where the hold slack rises and setup at SS stays at or above
-# the smaller of its value before and the margin. A swap keeps the layout's
-# wires, where a new buffer makes the router revisit its neighbours (r14:
-# 578 spacing markers on clock wires that no change touched). What the
-# swaps leave is left to repair_timing's buffers.
-proc swap_hold_cells {hold_target setup_margin} {
-    set db    [ord::get_db]
-    set block [ord::get_db_block]
-    set order {SL L R}
-    set swaps 0
-    set tried {}
-    for {set round 1} {$round <= 20} {incr round} {
-        set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-            -group_path_count 20 -endpoint_path_count 1]
-        if {![llength $paths]} {
-            break
-        }
-        set path     [lindex $paths 0]
-        set slack    [sta::time_sta_ui [$path slack]]
-        set end_pin  [$path pin]
-        set endpoint [get_full_name $end_pin]
-        set setup_floor [expr {min([sta::worst_slack -corner slow -max], $setup_margin)}]
-        # Cells of the path, endpoint first, up to the launching register:
-        # the clock tree in front of it is never swapped. The data path
-        # cells nearest the endpoint are tried first, the endpoint's own
-        # register last.
-        set cells {}
-        foreach pin [[$path path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq "" || [get_full_name $cell] in $cells} {
-                continue
-            }
-            lappend cells [get_full_name $cell]
-            set master [get_property [get_lib_cells -of_objects $cell] name]
-            if {[llength $cells] > 1 && [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
-                break
-            }
-        }
-        set done 0
-        foreach name [concat [lrange $cells 1 end] [lrange $cells 0 0]] {
-            if {[dict exists $tried $name]} {
-                continue
-            }
-            dict set tried $name 1
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-                continue
-            }
-            set master [[$inst getMaster] getName]
-            set index [lsearch -exact $order [master_flavour $master]]
-            if {$index < 0 || $index == [llength $order] - 1} {
-                continue
-            }
-            set slower [$db findMaster [flavour_base $master]_[lindex $order [expr {$index + 1}]]]
-            if {$slower eq "NULL" || [$slower getWidth] != [[$inst getMaster] getWidth]} {
-                continue
-            }
-            set old [$inst getMaster]
-            $inst swapMaster $slower
-            set again [find_timing_paths -path_delay min -corner fast -to $end_pin -group_path_count 1]
-            set hold_after  [sta::time_sta_ui [[lindex $again 0] slack]]
-            set setup_after [sta::worst_slack -corner slow -max]
-            if {$hold_after > $slack && $setup_after >= $setup_floor} {
-                puts [format "eco: hold at %s %.1f -> %.1f ps: %s %s -> %s (worst setup at SS %.1f ps)" \
-                    $endpoint $slack $hold_after $name $master [$slower getName] $setup_after]
-                incr swaps
-                set done 1
-                break
-            }
-            $inst swapMaster $old
-        }
-        if {!$done} {
-            puts [format "eco: hold at %s (%.1f ps): no flavour swap on its path helps" $endpoint $slack]
-            break
-        }
-    }
-    puts "eco: $swaps threshold flavour swaps for hold, worst hold at FF [format %.1f [sta::worst_slack -corner fast -min]] ps"
     return $swaps
 }
 

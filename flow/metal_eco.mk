@@ -12,10 +12,14 @@
 #                                 database; changed nets lose their wires
 #   2. flow/metal_eco_route.tcl   route of the changed nets in a scratch
 #                                 session from the DEF, every other net
-#                                 held as special wires
+#                                 held as special wires, around the places
+#                                 that earlier attempts' checks found
 #   3. flow/metal_eco_held.py     the held wiring equals the patched wiring
 #   4. flow/metal_eco_splice.tcl  new wires into the patched database:
-#                                 folder/6_final.odb, .def and .v
+#                                 folder/6_final.odb, .def and .v; the
+#                                 router's checker on the new wiring
+#   (steps 2 to 4 repeat until the checker finds no marker on a changed
+#   net, six attempts at most)
 #   5. flow/metal_eco_compare.tcl report (folder/metal_eco/report.txt):
 #                                 changed nets and their layers, every
 #                                 other net's wiring and every cell against
@@ -33,11 +37,25 @@ define metal_eco
 	rm -rf $(3)/metal_eco $(3)/6_final.odb $(3)/6_final.def $(3)/6_final.v $(3)/6_final.gds
 	mkdir -p $(3)/metal_eco
 	$(call run_openroad,flow/metal_eco.tcl,$(3)/metal_eco/1_patch.log,METAL_ECO_START=$(1) METAL_ECO_WORK=$(3)/metal_eco CHANGE_TCL=$(2) $(4))
-	$(call run_openroad,flow/metal_eco_route.tcl,$(3)/metal_eco/2_route.log,METAL_ECO_WORK=$(3)/metal_eco)
-	set -o pipefail; python3 flow/metal_eco_held.py $(foreach lef,$(ASAP7_LEFS),--lef $(lef)) \
-		$(3)/metal_eco/patched.def $(3)/metal_eco/held.def $(3)/metal_eco/held.txt 2>&1 | tee $(3)/metal_eco/3_held.log
-	$(call run_openroad,flow/metal_eco_splice.tcl,$(3)/metal_eco/4_splice.log,METAL_ECO_WORK=$(3)/metal_eco METAL_ECO_DIR=$(3))
+	$(foreach attempt,$(METAL_ECO_ATTEMPTS),$(call metal_eco_attempt,$(3),$(attempt)))
+	test -f $(3)/metal_eco/clean || { echo "metal_eco: markers on changed nets after $(lastword $(METAL_ECO_ATTEMPTS)) attempts ($(3)/metal_eco/check.txt)"; exit 1; }
 	$(call run_openroad,flow/metal_eco_compare.tcl,$(3)/metal_eco/5_compare.log,METAL_ECO_START=$(1) METAL_ECO_WORK=$(3)/metal_eco METAL_ECO_DIR=$(3))
+endef
+
+# Steps 2 to 4 are one attempt: the splice session runs the router's
+# checker over the new wiring and writes metal_eco/clean when no marker
+# names a changed net; otherwise the markers' places go to avoid.txt and
+# the next attempt routes around them. An attempt after a clean one does
+# nothing; six attempts at most.
+METAL_ECO_ATTEMPTS := 1 2 3 4 5 6
+
+# $(call metal_eco_attempt,folder,attempt number)
+define metal_eco_attempt
+	if [ ! -f $(1)/metal_eco/clean ]; then $(call run_openroad,flow/metal_eco_route.tcl,$(1)/metal_eco/2_route_$(2).log,METAL_ECO_WORK=$(1)/metal_eco); fi
+	if [ ! -f $(1)/metal_eco/clean ]; then set -o pipefail; python3 flow/metal_eco_held.py $(foreach lef,$(ASAP7_LEFS),--lef $(lef)) \
+		$(1)/metal_eco/patched.def $(1)/metal_eco/held.def $(1)/metal_eco/held.txt 2>&1 | tee $(1)/metal_eco/3_held_$(2).log; fi
+	if [ ! -f $(1)/metal_eco/clean ]; then $(call run_openroad,flow/metal_eco_splice.tcl,$(1)/metal_eco/4_splice_$(2).log,METAL_ECO_WORK=$(1)/metal_eco METAL_ECO_DIR=$(1)); fi
+
 endef
 
 # ----------------------------------------------------------------------------

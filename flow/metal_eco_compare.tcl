@@ -153,6 +153,31 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# The router's checker on the spliced wiring (metal_eco_splice.tcl), and
+# the places that earlier attempts blocked
+require_file $work_dir/check.txt
+set channel [open $work_dir/check.txt]
+say ""
+say "checker on the spliced wiring, last attempt:"
+foreach line [split [string trim [read $channel]] \n] {
+    say "  $line"
+}
+close $channel
+set avoided {}
+if {[file exists $work_dir/avoid.txt]} {
+    set channel [open $work_dir/avoid.txt]
+    set avoided [split [string trim [read $channel]] \n]
+    close $channel
+}
+say "places blocked for the last attempt after earlier checks: [llength $avoided]"
+foreach line $avoided {
+    say "  $line"
+}
+if {![file exists $work_dir/clean]} {
+    say "FAIL: markers on changed nets remain after the last attempt"
+    incr failures
+}
+
 say ""
 say [expr {$failures ? "result: FAIL ($failures checks)" : "result: pass"}]
 set channel [open $work_dir/report.txt w]

@@ -140,6 +140,42 @@ foreach name $held_names {
 write_def $work_dir/held.def
 
 # ----------------------------------------------------------------------------
+# Places to avoid
+# ----------------------------------------------------------------------------
+
+# The router here does not see every spacing rule against held special
+# wires: on eco1 (r15) the router's checker on the spliced database found
+# three corner-spacing markers between new and held wires that this
+# session had not reported. The splice session's check writes each such
+# marker's place to avoid.txt (LAYER X0 Y0 X1 Y1 in um); the next attempt
+# puts a routing obstruction on that layer over the place, widened by two
+# track pitches of the layer on each side, so that no new shape takes it.
+# Obstructions exist only in this session: the splice takes the changed
+# nets' wiring alone.
+set avoided 0
+if {[file exists $work_dir/avoid.txt]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $work_dir/avoid.txt]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            metal_eco::fail "unread line in $work_dir/avoid.txt: $line"
+        }
+        lassign $line layer_name ax0 ay0 ax1 ay1
+        set layer [metal_eco::find_layer $tech $layer_name]
+        set widen [expr {2 * [$layer getPitch]}]
+        odb::dbObstruction_create $block $layer \
+            [expr {round($ax0 * $dbu) - $widen}] [expr {round($ay0 * $dbu) - $widen}] \
+            [expr {round($ax1 * $dbu) + $widen}] [expr {round($ay1 * $dbu) + $widen}]
+        incr avoided
+    }
+    close $channel
+}
+puts "metal_eco: $avoided places blocked from earlier checks"
+
+# ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
@@ -197,6 +233,7 @@ set channel [open $work_dir/route.txt w]
 puts $channel "nets_held $held"
 puts $channel "shapes_held $held_shapes"
 puts $channel "nets_routed [dict size $changed]"
+puts $channel "places_avoided $avoided"
 if {[dict size $changed]} {
     puts $channel "router_markers $violations"
 } else {

@@ -15,7 +15,8 @@ REVB_CONFIG    := signoff/luma_mc_revb.toml
 REVB_RUNS      ?= runs/revb
 
 REVB_SDC       := constraints/func_revb.sdc constraints/shift_revb.sdc $(FLOW_SDC)
-REVB_TCL       := flow/revb.tcl flow/revb_extract.tcl flow/revb_common.tcl $(VIEWS_TCL) $(BACKEND_TCL)
+REVB_TCL       := flow/revb.tcl flow/revb_extract.tcl flow/revb_common.tcl flow/revb_hold.tcl flow/flavour_swap.tcl \
+	$(VIEWS_TCL) $(BACKEND_TCL)
 
 REVB_STAMP     := $(call content_stamp,revb,$(REVB_TCL) $(REVB_SDC),$(FLOW_DONT_USE))
 RREPORT_STAMP  := $(call content_stamp,revb_report,flow/revb_extract.tcl flow/revb_common.tcl \
@@ -36,7 +37,9 @@ revb: $(REVB_ODB) $(REVB_GDS) $(REVB_REPORT)
 
 # The base's extraction and port slack in a session of their own
 # (revb_extract.tcl), then the pin move, repair and route (revb.tcl):
-# extraction in the routing session would drop the router's patches.
+# extraction in the routing session would drop the router's patches. The
+# routed database is then extracted in its own session, and the hold step
+# (revb_hold.tcl) mends hold by threshold flavour on those parasitics.
 # The stage's detailed route revisits the whole die (about 27 GB), so it
 # runs on the routing stage's 12 threads; results repeat at that count.
 $(REVB_ODB): FLOW_THREADS := 12
@@ -44,6 +47,8 @@ $(REVB_ODB): FLOW_THREADS := 12
 $(REVB_ODB): $(ECO_ODB) $(REVB_STAMP)
 	$(call run_openroad,flow/revb_extract.tcl,$(REVB_DIR)/6_revb_extract_base.log,REVB_STAGE=base)
 	$(call run_openroad,flow/revb.tcl,$(REVB_DIR)/6_revb.log,$(ROUTE_WRAPPER))
+	$(call run_openroad,flow/revb_extract.tcl,$(REVB_DIR)/6_revb_extract_routed.log,REVB_STAGE=revb)
+	$(call run_openroad,flow/revb_hold.tcl,$(REVB_DIR)/6_revb_hold.log)
 	mkdir -p $(REVB_RUNS)
 	cp $(REVB_DIR)/report/touched_instances.txt $(REVB_RUNS)/touched_instances.txt
 
