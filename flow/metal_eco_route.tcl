@@ -148,8 +148,13 @@ write_def $work_dir/held.def
 # three corner-spacing markers between new and held wires that this
 # session had not reported. The splice session's check writes each such
 # marker's place to avoid.txt (LAYER X0 Y0 X1 Y1 in um); the next attempt
-# puts a routing obstruction on that layer over the place, widened by two
-# track pitches of the layer on each side, so that no new shape takes it.
+# puts a routing obstruction on that layer over the place itself, widened
+# by one database unit on each side so that a marker of no width still
+# gives an area. The router keeps its own spacing from an obstruction, so
+# the new shape moves off the corner. An obstruction widened by two track
+# pitches covered the only M2 access of spare_g66_tie_lo on revb_eco1
+# (release 1.1's make signoff, attempt 2: a short against the
+# obstruction that the router could not remove).
 # Obstructions exist only in this session: the splice takes the changed
 # nets' wiring alone.
 set avoided 0
@@ -165,7 +170,7 @@ if {[file exists $work_dir/avoid.txt]} {
         }
         lassign $line layer_name ax0 ay0 ax1 ay1
         set layer [metal_eco::find_layer $tech $layer_name]
-        set widen [expr {2 * [$layer getPitch]}]
+        set widen 1
         odb::dbObstruction_create $block $layer \
             [expr {round($ax0 * $dbu) - $widen}] [expr {round($ay0 * $dbu) - $widen}] \
             [expr {round($ax1 * $dbu) + $widen}] [expr {round($ay1 * $dbu) + $widen}]
