@@ -257,36 +257,37 @@ I14    One hold buffer placed by the ECO stage made    serious   Hold under 2 ps
 The plan's section on release 1.1 (spare cells and the metal-only change
 CR1) was reviewed before it was built. Its findings S1 to S5 are given in
 the following table, with the runs and checks that cover each so far
-(runs/runs.rst, sections 2.29 and on). Revision B with spare cells and
-revb_eco1 are not yet covered where a row says so.
+(runs/runs.rst, sections 2.29 and on; release 1.1: r19, r21, r23 and
+r24).
 
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
 =====  ==============================================  ========  ================================================  ===============================  ============
-S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       make metal_eco_empty on r14      fail: the
-       keeps markers in wires that it did not change             from the DEF with every other net special and     (0 nets routed, every net and    wires are
-       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    cell as before); eco1 (r15): 15  held, but
-       reroute every net and fail a nets_rerouted                first run with an empty change                    nets routed, 67,869 nets         sign-off
-       goal.                                                                                                       unchanged; sign-off frozen       routing
-                                                                                                                   (base_layers, clock_tree) and    finds 3
-                                                                                                                   goals (nets_rerouted 15) pass,   corner-
-                                                                                                                   routing fails (3 Corner_Spacing  spacing
-                                                                                                                   markers the session missed)      markers
+S1     A new router session on the routed database     serious   Route the changed nets in a scratch session       make metal_eco_empty on r19      pass: eco1
+       keeps markers in wires that it did not change             from the DEF with every other net special and     (0 nets routed, every net and    (r23) and
+       (I7), so routing CR1 as revision B did would              splice their wiring into the patched database;    cell as before); eco1 (r23) and  revb_eco1
+       reroute every net and fail a nets_rerouted                first run with an empty change; the router's      revb_eco1 (r24): 15 nets routed  (r24)
+       goal.                                                     checker on the spliced wiring, and routing        each, the rest unchanged;        SIGNOFF
+                                                                 again around each marker that names a             sign-off frozen (base_layers,    PASS; r15
+                                                                 changed net (r15 failed sign-off routing on       clock_tree), goals               and r22
+                                                                 three such markers)                               (nets_rerouted 15) and routing   failed
 S2     Spare flip-flops that are dont_touch stop the   serious   No spare flip-flop is made (plan, section 8.6):   check-floorplan scan_coverage    pass (r14);
        tree builder, and one added after the scan                the reserve serves combinational changes; a       on r14 (12,162 of 12,166 on      a change
        stitch is on no chain.                                    change that needs new state is out of its reach   chains), scan flush of r14       that needs
                                                                                                                                                     state stays
                                                                                                                                                     out of reach
-S3     Mapping the changed cones of CR1 onto spares    serious   The change is the smallest delta on nets that     find_delta.py's check on r14     pass on the
-       takes about 133 gates, far more than a group              already exist: six gates (hold enable, ERR_COUNT  and r16 (167 registers; fails    base (r15:
-       holds.                                                    bit 0, read-data bit 0), found by function        on a wrong delta); sign-off      equiv);
-                                                                                                                   equiv of eco1 against the        revb_eco1
-                                                                                                                   patched synthesis                not signed
-                                                                                                                                                    off
-S4     Tie cells of the spares split by placement      minor     Spare cells, tie cells and their nets are         check-floorplan utilization and  pass on the
-       repair would push utilization over the                    dont_touch                                        spare_ties on r14's final        base (r14:
-       floorplan check's 52.5%.                                                                                    database                         52.36%)
-S5     The kit has no 2:1 multiplexer, and 40 groups   minor     AO22 with an inverter serves as a multiplexer     check-floorplan spare_groups     pass on the
-       leave cells up to 17 um from a group.                     (ERR_COUNT bit 0 in CR1); 70 groups on a grid     and spare_reach on r14 (70       base (r14)
-                                                                 of 20.27 x 21.78 um                               groups, 13.52 um at most)
+S3     Mapping the changed cones of CR1 onto spares    serious   The change is the smallest delta on nets that     find_delta.py's check on r19     pass on
+       takes about 133 gates, far more than a group              already exist: six gates (hold enable, ERR_COUNT  and r21 (167 registers; fails    both
+       holds.                                                    bit 0, read-data bit 0), found by function        on a wrong delta); sign-off      revisions
+                                                                                                                   equiv of eco1 (r23) and
+                                                                                                                   revb_eco1 (r24) against the
+                                                                                                                   patched synthesis
+S4     Tie cells of the spares split by placement      minor     Spare cells, tie cells and their nets are         check-floorplan utilization and  pass: 52.36%
+       repair would push utilization over the                    dont_touch                                        spare_ties on the final          (base, eco1),
+       floorplan check's 52.5%.                                                                                    databases of r19, r21, r23 and   52.39%
+                                                                                                                   r24                              (revision B,
+                                                                                                                                                    revb_eco1)
+S5     The kit has no 2:1 multiplexer, and 40 groups   minor     AO22 with an inverter serves as a multiplexer     check-floorplan spare_groups     pass on both
+       leave cells up to 17 um from a group.                     (ERR_COUNT bit 0 in CR1); 70 groups on a grid     and spare_reach on r19 and r21   revisions
+                                                                 of 20.27 x 21.78 um                               (70 groups, 13.52 um at most)
 =====  ==============================================  ========  ================================================  ===============================  ============

@@ -18,9 +18,12 @@ release  commit     release runs                        holds                   
                     revision B: r13's final database    PASS with the project's own checks;     markers (cause not found); no single
                     at 274906e, SIGNOFF PASS, 30        hand-off views, integration notes       clean make signoff of both revisions
                     passed                                                                      recorded here
-1.1      --         not made                            built so far: spare cells in the base   eco1 fails sign-off routing (3 corner-
-                                                        (r14, SIGNOFF PASS); eco1, CR1 by       spacing markers); revision B with spares
-                                                        metal only on it (r15); revision B      fails hold by 0.2 ps; revb_eco1 not signed
-                                                        with spares (r16) and revb_eco1 (r17)   off; no clean make signoff of all four and
-                                                        (runs/runs.rst, sections 2.29 on)       no release runs
+1.1      7be3780    base: r19's final database at       base (r19) and revision B (r21) with    register skew 67.3 ps at SS (aim 50);
+                    fcb1720, SIGNOFF PASS, 29 passed;   70 spare groups; CR1 by metal only on   mutants 25 and 111; router re-read and
+                    revision B: r21's at fcb1720,       each: eco1 (r23) and revb_eco1 (r24);   corner-spacing causes not found; no
+                    SIGNOFF PASS, 30 passed; eco1:      all four signed off with --record and   single make signoff ran whole at 7be3780
+                    r23's at 7be3780, SIGNOFF PASS, 30  the project's own checks                (fcb1720's stopped in revb_eco1; the
+                    passed;                             (runs/runs.rst, sections 2.35, 2.36)    ECO variants were made again at 7be3780
+                    revb_eco1: r24's at 7be3780,                                                in the same checkout)
+                    SIGNOFF PASS, 30 passed
 =======  =========  ==================================  ======================================  ==========================================

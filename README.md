@@ -17,91 +17,91 @@ of the cells) and change request CR1 made by metal only: the variant
 eco1 on the base and revb_eco1 on revision B (ID 0x4C4D0101; a write to
 STATUS with bit 0 set also clears ERR_COUNT).
 
-![routed luma_mc base revision, run r11](runs/layout_routed.png)
+![routed luma_mc base revision, run r19](runs/layout_routed.png)
 
-The picture is the base's final database of run r11 (release 1.0,
-before the spare cells): list 0 tile and side-record memories along the
-north edge, list 1 along the south edge, the bank pairs facing each
+The picture is the base's final database of run r19 (release 1.1, made
+by scripts/layout_image.tcl): list 0 tile and side-record memories along
+the north edge, list 1 along the south edge, the bank pairs facing each
 other across their slots, and the datapath with the first-reference
-buffers and residual FIFO to the east. The spare groups of release 1.1
-are mapped in the plan (doc/plan.rst, section 8.6).
+buffers and residual FIFO to the east. The spare groups are mapped in
+the plan (doc/plan.rst, section 8.6).
 
 ## Targets and results
 
 The table compares the targets of the specification with the measured
-figures. runs/runs.rst gives each run's commit, record and report
-excerpts.
-
-- Base, run r14 (release 1.1): the whole flow with spare cells from an
-  empty build folder, synthesis to detailed routing with the flow files
-  of commit af4fb08 and the ECO stage with those of fb8a841, and its
-  sign-off run (`make signoff_base RECORD=--record`), recorded in
-  runs/signoff.csv.
-- eco1, run r15: CR1 by metal only on r14's final database (`make
-  eco1`, commit e49aecd), its sign-off run (`make eco1_signoff`) and
-  checks.
-- Revision B, run r13 (release 1.0): the revision B stage on r11's final
-  database, without spare cells, at commit dcbf471. Revision B with
-  spare cells (r16, on r14) was built and passes the project's own
-  checks but fails sign-off on hold (-0.2 ps at FF, one endpoint);
-  revb_eco1 (r17) was built on it (runs/runs.rst, sections 2.31 and
-  2.32).
+figures of release 1.1, commit 7be3780. `make signoff RECORD=--record`
+at commit fcb1720, from a fresh checkout with an empty build folder,
+built and signed off the base (r19), eco1 (r20) and revision B (r21),
+and stopped in revb_eco1's metal-only stage (r22: the router could not
+clear a short against one of its own obstructions). Commit 7be3780
+changes that stage's script alone; in the same checkout, pulled to it,
+the content stamps kept the base's and revision B's stages, and eco1
+(r23) and revb_eco1 (r24) were made again and signed off with --record.
+Each of the four final databases then passed `signoff run ... --release`
+(runs/runs.rst, sections 2.35 and 2.36). No single `make signoff` ran
+whole at 7be3780. runs/signoff.csv holds the recorded figures.
 
 Timing figures are the sign-off command's (extracted parasitics, every
 mode, SS and FF) unless a row says otherwise. Bench figures are from the
 sign-off run's bench. Spare cells are counted apart from the logic.
 
-| target | required | base, run r14 | eco1, run r15 | revision B, run r13 (release 1.0, no spares) |
-|---|---|---|---|---|
-| bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles (`bench_mb_cycles`) | 168 cycles (patched bench) | 168 cycles (same RTL) |
-| latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles (CR1 changes registers only) | 14 cycles |
-| cells | about 50,000 (sign-off ceiling 100,000) | 62,389 synthesized; 67,834 final (58,904 logic) and 770 spare cells | as r14; 6 spare gates used | 67,882 final (58,907 logic; 37 pin buffers added) |
-| utilization (final) | 52% | 52.36% | 52.36% | 52.20% |
-| outline | 2:1, long axis west to east; die at most 35,300 um2 | 265.68 x 132.84 um (35,293 um2) | frozen: same | frozen: same |
-| SLVT share | <= 28% of cells | 4.26% | as r14 (the spares are LVT) | 4.32% |
-| setup, 842 ps, SS 0.63 V 100 C | >= 0 | +15.1 ps | +15.1 ps | +16.7 ps |
-| hold, SS and FF, func and shift | >= 0 | +0.5 ps (func and shift, FF); +13.4 ps shift at SS | +0.3 ps (FF) | +3.8 ps (func, FF) |
-| spare cells | plan: about 1% of the cells, groups on a 20 um pitch, every logic cell within about 15 um | 70 groups of 10 gates and a tie cell; farthest logic cell 13.52 um from a group | 6 gates used in spare_g66 and spare_g67 | none |
-| metal-only change | eco1: no cell added, removed, moved or resized; only the changed nets routed | -- | 0 cells changed of 568,026 (fill and taps included); 15 nets routed (13 of the delta, 2 tie nets), 67,869 nets with the same wiring, 0 router markers | -- |
-| memory clock ahead of registers at FF | >= 45 ps | 55.6 to 65.4 ps (scripts/check_memory_clock.py) | clock tree frozen | 55.1 to 64.9 ps |
-| memory input hold at FF, by class | >= 0 | write data +25.9 ps, address +32.9 ps, enable +35.9 ps | -- | write data +25.1 ps, address +32.9 ps, enable +34.2 ps |
-| register clock skew | -- (aim: skew under 50 ps at SS) | 67.3 ps SS, 48.2 ps FF; insertion 299.5 to 366.7 ps SS | frozen tree | 67.8 ps SS, 49.5 ps FF |
-| hold buffers from the tree's repair | -- (aim: half of r10's 4,490) | 1,859 | frozen tree | frozen tree |
-| router markers, DRC, LVS | 0, pass, pass | 0, pass (29,337 stock-rule markers not judged), pass | **3 Corner_Spacing markers at sign-off** (0 in the routing session), DRC pass, LVS pass | 0, pass, pass |
-| static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | 2.38% VDD | 2.38% VDD, 2.36% VSS |
-| power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW | 125.9 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults, record not applicable) | **SIGNOFF FAIL**: 28 passed (frozen with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted), routing failed | SIGNOFF PASS (release 1.0) |
+| target | required | base, run r19 | eco1, run r23 | revision B, run r21 | revb_eco1, run r24 |
+|---|---|---|---|---|---|
+| bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles (`bench_mb_cycles`) | 168 cycles (patched bench) | 168 cycles (same RTL) | 168 cycles (patched bench) |
+| latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles (CR1 changes registers only) | 14 cycles | 14 cycles |
+| cells | about 50,000 (sign-off ceiling 100,000) | 62,389 synthesized; 67,834 final (58,904 logic) and 770 spare cells | as r19; 6 spare gates used | 67,871 final (58,904 logic, 770 spare; 37 pin buffers added) | as r21; 6 spare gates used |
+| utilization (final) | 52% | 52.36% | 52.36% | 52.39% | 52.39% |
+| outline | 2:1, long axis west to east; die at most 35,300 um2 | 265.68 x 132.84 um (35,293 um2) | frozen: same | frozen: same | frozen: same |
+| SLVT share | <= 28% of cells | 4.26% | as r19 (the spares are LVT) | 4.26% | as r21 |
+| setup, 842 ps, SS 0.63 V 100 C | >= 0 | +15.1 ps | +15.1 ps | +18.3 ps | +18.3 ps |
+| hold, SS and FF, func and shift | >= 0 | +2.3 ps (func and shift, FF); +13.4 ps shift at SS | +2.3 ps (FF) | +2.3 ps (FF; one register swapped to RVT by the hold step) | +2.3 ps (FF) |
+| spare cells | plan: about 1% of the cells, groups on a 20 um pitch, every logic cell within about 15 um | 70 groups of 10 gates and a tie cell; farthest logic cell 13.52 um from a group | 6 gates used in spare_g66 and spare_g67 | as r19 (the base's groups, untouched by the stage) | 6 gates used in spare_g66 and spare_g67 |
+| metal-only change | no cell added, removed, moved or resized; only the changed nets routed | -- | 0 cells changed of 568,026 (fill and taps included); 0 cells changed of 568,026 (fill and taps included); 15 nets routed (13 of the delta, 2 tie nets) on M2 to M5, 67,869 nets with the same wiring; the router's checker clean on the second routing attempt (3 places avoided) | -- | 0 cells changed of 567,767; 15 nets routed on M2 to M5, 67,906 nets with the same wiring; the checker clean on the third attempt (4 places avoided) |
+| memory clock ahead of registers at FF | >= 45 ps | 55.6 to 65.4 ps (scripts/check_memory_clock.py) | clock tree frozen (clock tree comparison: PASS) | 55.6 to 65.5 ps | clock tree frozen (clock tree comparison: PASS) |
+| memory input hold at FF, by class | >= 0 | write data +25.9 ps, address +32.9 ps, enable +35.9 ps | -- | write data +25.2 ps, address +32.6 ps, enable +36.4 ps | -- |
+| register clock skew | -- (aim: skew under 50 ps at SS) | 67.3 ps SS, 48.2 ps FF; insertion 299.5 to 366.7 ps SS | frozen tree | 66.7 ps SS, 47.5 ps FF (tree frozen) | frozen tree |
+| hold buffers from the tree's repair | -- (aim: half of r10's 4,490) | 1,859 | frozen tree | frozen tree | frozen tree |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass (29,337 stock-rule markers not judged), pass | 0, pass, pass | 0, pass (29,353 stock-rule markers not judged), pass | 0, pass (29,353 stock-rule markers not judged), pass |
+| static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | 2.38% VDD | 2.38% (worst rail) | 2.38% (worst rail) |
+| power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW | 125.9 mW | 125.9 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: record run 27 passed; release run 29 passed (lock and record among them) | SIGNOFF PASS: record run 29 passed (frozen with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed | SIGNOFF PASS: record run 29 passed (frozen against the base, goals with 38 cells touched, 0.055%); release run 30 passed | SIGNOFF PASS: record run 29 passed (frozen against revision B with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed |
 
-## Release 1.0
+The base's record run has lock not applicable: the fresh checkout stood
+in a folder without the locked limits beside it; its release run, with
+them, passed lock.
 
-Release 1.0 is main at commit 3aba81e; runs/releases.rst lists each
-release by the commit of its release runs, what it holds and what is
-open. Nothing rests on a tag. Both revisions pass the sign-off command
-with its release bars:
+## Releases
 
-- base: `signoff run signoff/luma_mc.toml --release` on r11's final
-  database at commit 667e0f9: SIGNOFF PASS, 29 checks passed (record
-  among them, against runs/signoff.csv of f1077ff), frozen, antenna,
-  rebuilt, levels and faults not applicable;
-- revision B: `signoff run signoff/luma_mc_revb.toml --release` on r13's
-  final database at commit 274906e: SIGNOFF PASS, 30 checks passed
-  (frozen, goals with the touched share, and record against r13's
-  figures among them), antenna, rebuilt, levels and faults not
-  applicable;
+runs/releases.rst lists each release by the commit of its release runs,
+what it holds and what is open; nothing rests on a tag.
 
-and the project's own measures pass on both final databases (`make
-project-checks` and `make revb-checks`: utilization, SLVT share, cell
-count, the floorplan, pin and scan rules, the memory clock branch and
-memory input hold, the scan flush of the final netlist and the
-four-state reset simulation).
+Release 1.1 is commit 7be3780 of main. Its release runs:
 
-The base was built from an empty build folder (r11); revision B was
-built on it from the committed stage (r13). Since then release 1.1 has
-changed the flow (the spare stage, the ECO stage's hold repair by
-threshold flavour), and runs/signoff.csv holds r14's figures for the
-base; release 1.0's record is that file at commit f1077ff. No whole
-`make signoff` from a clean checkout that rebuilds both revisions in one
-run is recorded in this repository for release 1.0.
+- base: `signoff run signoff/luma_mc.toml --release` on r19's final
+  database at fcb1720 (the stage's inputs are the same at 7be3780):
+  SIGNOFF PASS, 29 passed (runs/excerpts/r19_release_base.txt);
+- revision B: `signoff run signoff/luma_mc_revb.toml --release` on r21's
+  final database at fcb1720 (likewise): SIGNOFF PASS, 30 passed
+  (runs/excerpts/r21_release_revb.txt);
+- eco1: `signoff run signoff/luma_mc_eco1.toml --release` on r23's final
+  database at 7be3780: SIGNOFF PASS, 30 passed (runs/excerpts/r23_release_eco1.txt);
+  r20, eco1 at fcb1720, passed the same run with 30 passed;
+- revb_eco1: `signoff run signoff/luma_mc_revb_eco1.toml --release` on
+  r24's final database at 7be3780: SIGNOFF PASS, 30 passed
+  (runs/excerpts/r24_release_revb_eco1.txt).
+
+The project's own measures pass: on the base and revision B (`make
+project-checks`, `make revb-checks`) utilization, SLVT share, cell
+count, the floorplan, pin, scan and spare rules, the memory clock branch
+and memory input hold, the scan flush of the final netlist and the
+four-state reset simulation; on both ECO variants (`make eco1-checks`,
+`make revb_eco1-checks`) utilization, cell count and the floorplan, pin,
+scan and spare rules, and the clock tree comparison against their
+revision (`make eco1-clock`, `make revb_eco1-clock`). Later commits on main
+change documents only.
+
+Release 1.0 is commit 3aba81e (base r11 and revision B r13, both signed
+off with the release bars; no spare cells).
 
 ## What is closed and what is open
 
@@ -134,24 +134,30 @@ Closed:
   (a revision B configuration with the base's 337 ps fails them,
   runs/excerpts/revb_budget_337.txt);
 - the hand-off views of both revisions (`make views`), and timing and IR
-  excerpts with IR maps under runs/excerpts/base and runs/excerpts/revb.
-
-- release 1.1, as far as built: spare cells in the base (70 groups,
-  placed by query after global placement, dont_touch, check-floorplan's
-  spare rules, seen to fail on a bad input) signed off in r14 with the
-  project's own checks; CR1 as a patch to a copy of the sources (eco/cr1,
-  `make eco1-src`, its bench passing and failing on the base RTL for
-  each part of the change, runs/eco1/bench_negative.rst); CR1's delta
-  found by function on the final netlist and mapped onto spares
-  (eco/cr1_metal, flow/cr1_change.tcl); the metal-only method that routes
-  only the changed nets with every other net held (flow/metal_eco*),
-  its empty change and eco1 on the base (r15), with the list of spare
-  cells used, the changed nets and their layers under runs/eco1.
+  excerpts with IR maps under runs/excerpts/base and runs/excerpts/revb
+  (release 1.0's r11 and r13; not renewed for release 1.1);
+- release 1.1 (runs/runs.rst, sections 2.29 to 2.36): spare cells in
+  both revisions (70 groups, placed by query after global placement,
+  dont_touch, check-floorplan's spare rules, seen to fail on a bad
+  input); CR1 as a patch to a copy of the sources (eco/cr1, `make
+  eco1-src`, its bench passing and failing on the base RTL for each part
+  of the change, runs/eco1/bench_negative.rst); CR1's delta found by
+  function on each revision's final netlist and mapped onto the nearest
+  spares (eco/cr1_metal, flow/cr1_change.tcl); the metal-only method
+  (flow/metal_eco*), which routes only the changed nets with every other
+  net held, checks the spliced wiring with the router's checker and
+  routes again around what it finds, with its empty change; eco1 and
+  revb_eco1 signed off with base_layers and clock_tree frozen, no cell
+  added, moved or resized and only the changed nets rerouted, with the
+  list of spare cells used, the changed nets and their layers and the
+  clock tree comparison under runs/eco1 and runs/revb_eco1; revision B's
+  hold step by threshold flavour on its routed database
+  (flow/revb_hold.tcl).
 
 Open, each a row of signoff/pending with its figure and cause (listed
 misses of the project's own; no sign-off check is open):
 
-- register clock skew is 68.7 ps at SS on the base (67.8 ps on revision
+- register clock skew is 67.3 ps at SS on the base (66.7 ps on revision
   B, whose tree is frozen), short of the aim of 50 ps: the free
   registers alone span 54 ps after the tree (runs/runs.rst, section
   2.19);
@@ -161,32 +167,27 @@ misses of the project's own; no sign-off check is open):
   interface; 111 (main_go in pro_finish) has neither a test nor a
   decided proof (`make mutant-proofs-open` fails until one is found);
 - a new router session on a routed database of this design keeps about
-  560 M1 and M2 spacing markers in wires that it did not change; the
-  cause in the router is not found. The base's ECO stage therefore
-  mends slew by threshold flavour without routing, and revision B routes
-  every net again from its guides (runs/runs.rst, sections 2.21 and
-  2.25);
-- `make signoff` from a clean checkout, which now rebuilds both
-  revisions and both ECO variants in one run, has not been run whole:
-  release 1.1 is not made, and runs/releases.rst lists it as such;
-- eco1 (r15) fails sign-off routing on three Corner_Spacing markers
-  between new wires of changed nets and held wires next to spare_g66:
-  the routing session of the metal-only method reported 0 markers, so
-  the router does not apply corner spacing against nets held as special
-  wires (signoff/pending, metal-eco-corner). Everything else of eco1
-  passes, the frozen check with base_layers and clock_tree and the
-  goals of no cell added, moved, resized or removed among it;
-- revision B with spare cells (r16) fails sign-off hold by 0.2 ps at FF
-  on one register-to-register path (main_codes[2] to
-  u_upsamp.hist_new_codes[2]): its stage repairs hold with no margin
-  before routing every net again. revb_eco1 (r17) is built on it and
-  not signed off;
-- hold at FF on the base is +0.5 ps at sign-off (r14), against +2.6 ps
-  in r11: it passes, with little margin;
+  560 M1 and M2 spacing markers in wires that it did not change, and a
+  routing session with the other nets held as special wires reports no
+  corner-spacing marker that the router's checker then finds on the
+  same wiring; the causes in the router are not found. The base's ECO
+  stage therefore mends slew and hold by threshold flavour without
+  routing, revision B routes every net again from its guides, and the
+  metal-only method checks its spliced wiring and routes again around
+  each marker (runs/runs.rst, sections 2.21, 2.25 and 2.33);
+- no single `make signoff` ran whole at the release commit 7be3780:
+  the run from an empty build folder at fcb1720 stopped in revb_eco1's
+  metal-only stage, and the ECO variants were made again at 7be3780 in
+  the same build folder (signoff/pending, single-run);
+- hold at FF is +2.3 ps at sign-off on all four final databases: it
+  passes, with little margin;
 - the metal-only method's empty change ran no router (the router refuses
   to start with no guides), so that case rests on the net-by-net
   comparison alone; the method's own test designs and bad inputs were
   run outside the repository and are not committed;
+- the clock tree comparison of the ECO variants labels the changed
+  database's rows "revb" (its columns were written for revision B); the
+  report's header names the two databases;
 - no spare flip-flop is made (plan, section 8.6): a change that needs new
   state cannot be made by metal only.
 
