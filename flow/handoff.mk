@@ -15,25 +15,38 @@ HANDOFF_CHECK     := python3 scripts/handoff_views.py
 HANDOFF_TCL       := flow/handoff.tcl $(FLOW_COMMON) flow/backend.tcl scripts/handoff_views.py
 HANDOFF_SDC       := constraints/common.sdc /opt/signoff/sdc.tcl
 
-# Final database of each revision (its netlist and GDS lie beside it), and
-# the suffix of its constraint files
-HANDOFF_ODB_base  := $(ECO_ODB)
-HANDOFF_ODB_revb  := $(REVB_ODB)
-HANDOFF_SDC_base  :=
-HANDOFF_SDC_revb  := _revb
+# Final database of each revision and ECO variant (its netlist and GDS lie
+# beside it), the suffix of its constraint files, and the port budgets
+# that its constraints carry (an ECO variant keeps its revision's)
+HANDOFF_REVISIONS      := base revb eco1 revb_eco1
+HANDOFF_ODB_base       := $(ECO_ODB)
+HANDOFF_ODB_revb       := $(REVB_ODB)
+HANDOFF_ODB_eco1       := $(METAL_eco1_ODB)
+HANDOFF_ODB_revb_eco1  := $(METAL_revb_eco1_ODB)
+HANDOFF_SDC_base       :=
+HANDOFF_SDC_revb       := _revb
+HANDOFF_SDC_eco1       :=
+HANDOFF_SDC_revb_eco1  := _revb
+HANDOFF_BUDGET_base      := base
+HANDOFF_BUDGET_revb      := revb
+HANDOFF_BUDGET_eco1      := base
+HANDOFF_BUDGET_revb_eco1 := revb
 
-# Sign-off output folder of each revision, read by make excerpts
-EXCERPT_SIGNOFF_base ?= build/signoff/luma_mc
-EXCERPT_SIGNOFF_revb ?= build/signoff/luma_mc-revb
-EXCERPT_DIR          := runs/excerpts
+# Sign-off output folder of each, read by make excerpts
+EXCERPT_SIGNOFF_base      ?= build/signoff/luma_mc
+EXCERPT_SIGNOFF_revb      ?= build/signoff/luma_mc-revb
+EXCERPT_SIGNOFF_eco1      ?= build/signoff/luma_mc-eco1
+EXCERPT_SIGNOFF_revb_eco1 ?= build/signoff/luma_mc-revb_eco1
+EXCERPT_DIR               := runs/excerpts
 
 .PHONY: views handoff excerpts
 
-# The hand-off: both revisions' views, the touched-instance list and the
-# clock tree comparison of revision B (flow/revb.mk)
-views: views_base views_revb
+# The hand-off: the views of both revisions and both ECO variants, the
+# touched-instance list and the clock tree comparison of revision B
+# (flow/revb.mk)
+views: $(foreach revision,$(HANDOFF_REVISIONS),views_$(revision))
 handoff: views $(REVB_REPORT)
-excerpts: excerpts_base excerpts_revb
+excerpts: $(foreach revision,$(HANDOFF_REVISIONS),excerpts_$(revision))
 
 # One session of flow/handoff.tcl: log, environment settings, files to delete
 # when it fails
@@ -116,7 +129,7 @@ $$($(1)_checks)/corners.txt: $$($(1)_libs)
 # Constraints of one mode, read after the tree
 $$($(1)_sdcs): $$($(1)_views)/luma_mc_%.sdc: $$($(1)_views)/luma_mc_SS.spef $$($(1)_odb) $$($(1)_checks)/ports.txt $$($(1)_sdc_stamp)
 	$$(call handoff_session,$$($(1)_logs)/sdc_$$*.log,HANDOFF_VIEW=sdc HANDOFF_OUTPUT=$$@ HANDOFF_SPEF=$$< HANDOFF_CONSTRAINTS=$$*$(HANDOFF_SDC_$(1)) $$($(1)_session),$$@)
-	$$(call handoff_check,sdc $$@ $$* $(1) $$($(1)_checks)/ports.txt,$$($(1)_checks)/sdc_$$*.txt,$$@)
+	$$(call handoff_check,sdc $$@ $$* $(HANDOFF_BUDGET_$(1)) $$($(1)_checks)/ports.txt,$$($(1)_checks)/sdc_$$*.txt,$$@)
 
 # Committed excerpts of the revision's sign-off reports, and the static IR
 # drop map of each supply from its voltage table (0.7 V)
@@ -128,4 +141,4 @@ excerpts_$(1):
 		$(EXCERPT_DIR)/$(1)/ir_map_vss.png --ground | tee $(EXCERPT_DIR)/$(1)/ir_map_vss.txt
 endef
 
-$(foreach revision,base revb,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
