@@ -391,19 +391,24 @@ because the kit has no layout for them.
 10. Hand-off views
 ==================
 
-``make views`` builds the views of both revisions (``make views_base``
-or ``make views_revb`` one of them), and ``make handoff`` adds revision
-B's touched-instance list and clock tree comparison, as flow/handoff.mk
-defines them, from build/luma_mc/eco/6_final.odb (base) and
-build/luma_mc/revb/6_final.odb (revision B). They are written to
-build/luma_mc/views/<revision>/, with checks and logs in check/ and log/
+``make views`` builds the views of both revisions and both ECO variants
+(``make views_base``, ``views_revb``, ``views_eco1`` or
+``views_revb_eco1`` one of them), and ``make handoff`` adds revision B's
+touched-instance list and clock tree comparison, as flow/handoff.mk
+defines them, from build/luma_mc/eco/6_final.odb (base),
+build/luma_mc/revb/6_final.odb (revision B), build/luma_mc/eco1/6_final.odb
+and build/luma_mc/revb_eco1/6_final.odb. They are written to
+build/luma_mc/views/<name>/, with checks and logs in check/ and log/
 below it. scripts/handoff_views.py checks each view against the
-database's ports and nets, and a view that fails its check is deleted.
-The views are built, not committed; those of r11 and r13 passed their
-checks. ``make excerpts`` writes short timing and IR excerpts of each
-revision's sign-off run, with an IR drop map per supply, to
-runs/excerpts/base and runs/excerpts/revb. The following table lists the
-files of each revision's folder.
+database's ports and nets, and a view that fails its check is deleted;
+an ECO variant's constraints are checked against its revision's port
+budgets. The views are built, not committed; those of release 1.1's
+databases (r19, r21, r23 and r24) passed their checks, and ``make
+views-summary`` keeps the last line of each check, with each database's
+checksum, in runs/excerpts/views.txt. ``make excerpts`` writes short
+timing and IR excerpts of each sign-off run, with an IR drop map per
+supply, to runs/excerpts/base, revb, eco1 and revb_eco1. The following
+table lists the files of each folder.
 
 ========================  ==================================================
 file                      content

@@ -142,3 +142,22 @@ excerpts_$(1):
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+
+# One line from each view's check, for every revision and ECO variant, with
+# the database each was written from: runs/excerpts/views.txt
+VIEWS_SUMMARY := $(EXCERPT_DIR)/views.txt
+VIEW_CHECKS   := lef gds netlist spef_SS spef_TT spef_FF liberty_SS liberty_TT liberty_FF corners sdc_func sdc_shift
+
+.PHONY: views-summary
+views-summary: views
+	set -e; { \
+	echo "# The hand-off views' checks (scripts/handoff_views.py), the last line of each;"; \
+	echo "# written by make views-summary (flow/handoff.mk) from $(VIEWS_DIR)/*/check"; \
+	$(foreach revision,$(HANDOFF_REVISIONS), \
+	echo ""; \
+	echo "$(revision): $(HANDOFF_ODB_$(revision)) (sha256 $$(sha256sum $(HANDOFF_ODB_$(revision)) | cut -c1-12))"; \
+	$(foreach check,$(VIEW_CHECKS), \
+	test -s $(VIEWS_DIR)/$(revision)/check/$(check).txt; \
+	echo "  $$(tail -1 $(VIEWS_DIR)/$(revision)/check/$(check).txt)";)) \
+	} > $(VIEWS_SUMMARY)
+	cat $(VIEWS_SUMMARY)

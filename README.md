@@ -133,9 +133,11 @@ Closed:
   runs/revb, and its sign-off; its port budget entries shown to bind
   (a revision B configuration with the base's 337 ps fails them,
   runs/excerpts/revb_budget_337.txt);
-- the hand-off views of both revisions (`make views`), and timing and IR
-  excerpts with IR maps under runs/excerpts/base and runs/excerpts/revb
-  (release 1.0's r11 and r13; not renewed for release 1.1);
+- the hand-off views of both revisions and both ECO variants (`make
+  views`, each view checked; the checks' lines of release 1.1's
+  databases r19, r21, r23 and r24 in runs/excerpts/views.txt), and
+  timing and IR excerpts with IR maps of the same four sign-off runs
+  under runs/excerpts/base, revb, eco1 and revb_eco1;
 - release 1.1 (runs/runs.rst, sections 2.29 to 2.36): spare cells in
   both revisions (70 groups, placed by query after global placement,
   dont_touch, check-floorplan's spare rules, seen to fail on a bad
@@ -183,11 +185,10 @@ misses of the project's own; no sign-off check is open):
   passes, with little margin;
 - the metal-only method's empty change ran no router (the router refuses
   to start with no guides), so that case rests on the net-by-net
-  comparison alone; the method's own test designs and bad inputs were
-  run outside the repository and are not committed;
-- the clock tree comparison of the ECO variants labels the changed
-  database's rows "revb" (its columns were written for revision B); the
-  report's header names the two databases;
+  comparison alone; the method's first test designs were run outside
+  the repository and are not committed (its comparison and held-wiring
+  check are seen to fail on bad copies of eco1's files by `make
+  metal-eco-negative`, runs/eco1/metal_eco_negative.txt);
 - no spare flip-flop is made (plan, section 8.6): a change that needs new
   state cannot be made by metal only.
 
@@ -222,11 +223,13 @@ Python 3 and rumur (Debian package, for `make model`).
 | `make eco1`, `make revb_eco1` | CR1 by metal only on the base's or revision B's final database (build/luma_mc/eco1, build/luma_mc/revb_eco1); `make eco1_signoff` and `make revb_eco1_signoff` sign them off, `make eco1-checks` and `make eco1-clock` (and the revb_eco1 ones) measure them |
 | `make eco1-src`, `make eco1-synth`, `make eco1-bench`, `make eco1-bench-negative` | the patched copy of the sources for CR1, its synthesis (the equivalence reference), its bench, and the patched bench on copies that lack each part of CR1 (must fail) |
 | `make metal_eco_empty` | the metal-only method with an empty change on the base's final database |
+| `make metal-eco-negative` | the metal-only method's comparison and held-wiring check on three bad copies of eco1's files (a net left out of the change list, a spare moved one site, a held wire made longer); each must fail for its reason (runs/eco1/metal_eco_negative.txt) |
 | `make signoff_base` | the base's part of `make signoff` |
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
 | `make revb-checks` | the project's own checks on revision B's final database (build/luma_mc/revb/report/checks) |
-| `make views`, `make handoff` | hand-off views of both revisions in build/luma_mc/views/base and build/luma_mc/views/revb: GDS, LEF with the M9 supply pins, Liberty at SS, TT and FF (each corner in a session of its own, from constraints without input drivers), Verilog netlist, SPEF for each corner, SDC for each mode; `handoff` adds revision B's touched list and clock tree comparison under runs/revb |
-| `make excerpts` | short timing and IR excerpts of each revision's sign-off run, with an IR map per supply, under runs/excerpts/base and runs/excerpts/revb (EXCERPT_SIGNOFF_base and EXCERPT_SIGNOFF_revb name the run folders) |
+| `make views`, `make handoff` | hand-off views of both revisions and both ECO variants in build/luma_mc/views/base, revb, eco1 and revb_eco1: GDS, LEF with the M9 supply pins, Liberty at SS, TT and FF (each corner in a session of its own, from constraints without input drivers), Verilog netlist, SPEF for each corner, SDC for each mode, each checked against its database; `handoff` adds revision B's touched list and clock tree comparison under runs/revb |
+| `make views-summary` | the last line of each view's check, with the database's checksum, in runs/excerpts/views.txt |
+| `make excerpts` | short timing and IR excerpts of each sign-off run, with an IR map per supply, under runs/excerpts/base, revb, eco1 and revb_eco1 (EXCERPT_SIGNOFF_base and the like name the run folders) |
 | `make ci` | what CI runs (.ci/run) |
 
 build/ is a link to a folder under /var/cache; each stage keeps a
