@@ -240,20 +240,26 @@ cfg_req, cfg_we, cfg_addr, cfg_wdata (in)           5 ns     5 ns        cfg_clk
 cfg_rdata, cfg_ack (out)                            5 ns     5 ns        cfg_clk
 ==================================================  =======  ==========  =======
 
-Run r11 meets the base budgets: its sign-off timing check passed in both
-modes at SS and FF (setup +17.7 ps, hold +2.6 ps). Every input pin now goes
-straight into a port register, so the residual inputs have +238.5 ps at
-SS (r10: +12.8 ps through the skid buffer's select logic). Timed with
-revision B's budgets, r11's routed database keeps +114.6 ps on the fetch
-response inputs and +88.2 ps on the pixel outputs at SS, and with the
-residual pins moved, +123.6 ps on the residual inputs at global route
-(runs/runs.rst, section 2.22). Revision B's own layout (r13) keeps
-+113.9 ps on the fetch response inputs, +89.7 ps on the pixel outputs
-and +157.4 ps on the residual inputs at SS against its budgets, with
-hold at FF of +12.8, +26.0 and +59.5 ps (flow's timing,
-runs/revb/port_slack.txt); its sign-off timing check passed in all three
-modes at SS and FF (setup +16.7 ps, hold +2.6 ps), and the sdc check
-held the fetch response and pixel budgets at 438 and 421 ps.
+Release 1.1's base (run r19) meets the base budgets: its sign-off timing
+check passed in both modes at SS and FF (setup +15.1 ps, hold +2.3 ps).
+Every input pin goes straight into a port register (since r11; in r10
+the residual inputs had +12.8 ps at SS through the skid buffer's select
+logic). Timed with revision B's budgets, r19's routed database keeps
++113.1 ps on the fetch response inputs and +91.2 ps on the pixel outputs
+at SS (flow's timing, runs/revb/port_slack.txt). Revision B's own layout
+(r21) keeps +113.1 ps on the fetch response inputs, +89.6 ps on the pixel
+outputs and +161.9 ps on the residual inputs at SS against its budgets,
+with hold at FF of +15.0, +26.2 and +47.8 ps (same file); its sign-off
+timing check passed in all three modes at SS and FF (setup +18.3 ps, hold
++2.3 ps), and the sdc check held the fetch response and pixel budgets at
+438 and 421 ps. The ECO variants eco1 (r23) and revb_eco1 (r24) passed
+with their revision's figures.
+
+Hold inside the block has +2.3 ps at FF in all four final databases.
+That is the block's own sign-off with its own extraction; a top that
+times the block flat, with its own parasitics and clock arrival at the
+clk pin, should check the block's internal hold paths there, since that
+margin leaves little for a difference between the two runs.
 
 4.3 Other constraints
 ---------------------
