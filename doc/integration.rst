@@ -321,6 +321,13 @@ The pixel port has no ready. The deblocker takes a beat in every cycle in
 which pix_valid is high, 14 cycles after the tile-memory read of the last
 stored row that the beat needs (interface, section 5).
 
+The register master writes PIC_SIZE only while STATUS.idle is 1
+(interface, section 6.2) and must also send no command on the command
+port between that write's request and its acknowledge. The interface
+lets a command in flight use either picture size, but the RTL of this
+release does not meet that: a new size that lands in the clk domain while
+a strip is generated can stop the block (runs/runs.rst, section 2.38).
+
 7. Scan
 =======
 

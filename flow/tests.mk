@@ -1,9 +1,11 @@
 # ============================================================================
-# tests.mk : scan flush and four-state reset simulations
+# tests.mk : scan flush, four-state reset and size race simulations
 # ============================================================================
-# Included by the top Makefile after flow.mk. Both simulations run in
-# Icarus. SCAN_NETLIST and XPROP_RTL may name other inputs, so that a
-# copy with a known fault can be run through the same recipe.
+# Included by the top Makefile after flow.mk. The scan flush and the
+# four-state reset simulation run in Icarus; SCAN_NETLIST and XPROP_RTL
+# may name other inputs, so that a copy with a known fault can be run
+# through the same recipe. The size race run builds the bench in
+# Verilator.
 
 IVERILOG      ?= iverilog
 VVP           ?= vvp
@@ -86,3 +88,47 @@ xprop: $(XPROP_RTL) $(XPROP_BENCH)
 	grep '^xprop:\|^XPROP\|^elapsed' $(XPROP_DIR)/xprop.log | head -40; \
 	test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log && ! grep -q '^ERROR' $(XPROP_DIR)/xprop.log \
 	    || { echo "xprop: FAIL (status $$status), see $(XPROP_DIR)/xprop.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# PIC_SIZE written while commands are in flight (bench run size_race)
+# ----------------------------------------------------------------------------
+
+# The test fails on the RTL as frozen; it is a listed miss. The run writes
+# PIC_SIZE while STATUS.idle is 1 and sends commands 0 to 5 clk cycles after
+# the write starts; the interface (section 6.2) lets such a command use
+# either size, and every command must still complete. On the frozen RTL
+# the round with a delay of 2 cycles stops short of its beats and fails
+# its bound. The run is outside the sign-off bench list and CI. It builds
+# the bench with the design files of design.json, the kit's model of the
+# clock gate cell and the memory models; SIZE_RACE_ARGS adds plusargs
+# (+race_delay=N releases the commands N cycles after the write starts in
+# every round).
+
+VERILATOR       ?= verilator
+SIZE_RACE_DIR   ?= build/size_race
+SIZE_RACE_JOBS  ?= 3
+SIZE_RACE_ARGS  ?=
+SIZE_RACE_CASE  := $(addprefix tests/cases/size_race/, params.hex cmds.hex expect.hex expect_before.hex)
+SIZE_RACE_BENCH := $(SIZE_RACE_DIR)/obj/bench
+BENCH_SOURCES   := tb/lmc_tb.sv $(wildcard tb/*.svh)
+
+.PHONY: size-race
+
+$(SIZE_RACE_BENCH): $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
+	$(call require,$(VERILATOR),$(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS) $(CELL_SEQ_MODEL))
+	mkdir -p $(SIZE_RACE_DIR)
+	SECONDS=0; \
+	$(VERILATOR) --binary --timing --assert -j $(SIZE_RACE_JOBS) --timescale 1ns/1ps -Wno-fatal \
+	    --x-assign unique --x-initial unique --top-module lmc_tb -Itb --Mdir $(SIZE_RACE_DIR)/obj -o bench \
+	    $(MACRO_MODELS) $(CELL_SEQ_MODEL) $(FLOW_RTL) tb/lmc_tb.sv > $(SIZE_RACE_DIR)/build.log 2>&1 \
+	    || { grep '%Error' $(SIZE_RACE_DIR)/build.log; rm -f $@; echo "size-race: FAIL: compilation, see $(SIZE_RACE_DIR)/build.log"; exit 1; }; \
+	echo "size-race: bench built in $$SECONDS s"
+
+size-race: $(SIZE_RACE_BENCH) $(SIZE_RACE_CASE)
+	$(call require,timeout,$(SIZE_RACE_BENCH) $(SIZE_RACE_CASE))
+	SECONDS=0; \
+	timeout $(SIM_TIMEOUT) $(SIZE_RACE_BENCH) +test=size_race $(SIZE_RACE_ARGS) > $(SIZE_RACE_DIR)/size_race.log 2>&1; \
+	status=$$?; echo "elapsed $$SECONDS s" >> $(SIZE_RACE_DIR)/size_race.log; \
+	grep '^case\|^size_race\|^counters\|^BENCH\|%Error\|^elapsed' $(SIZE_RACE_DIR)/size_race.log | head -40; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(SIZE_RACE_DIR)/size_race.log && ! grep -q '%Error' $(SIZE_RACE_DIR)/size_race.log \
+	    || { echo "size-race: FAIL (status $$status), see $(SIZE_RACE_DIR)/size_race.log"; exit 1; }

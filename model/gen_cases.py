@@ -117,6 +117,8 @@ class CaseBuilder:
         self.junk = False
         self.phases = {}
         self.pacing = False
+        self.height_before = None
+        self.round_macroblocks = None
 
     def content(self, slot):
         self.contents[slot] = make_reference(self.rng, self.width, self.height)
@@ -554,6 +556,44 @@ def case_regs():
     return case
 
 
+def case_size_race():
+    # A PIC_SIZE write that lands while commands are in flight (interface,
+    # section 6.2: PIC_SIZE is written only while STATUS.idle is 1, and a
+    # command in flight when it changes may use either value). The bench
+    # run size_race writes the first height (params word 14) and sends the
+    # warm-up round; then, in each later round, it writes the case's height
+    # H while STATUS.idle is 1 and sends the round's commands 0 to a few
+    # cycles after the write starts, and writes the first height again once
+    # the round is idle. Every round has the same number of macroblocks
+    # (params word 15).
+    # The warm-up fills one window per list at origin (0, 0); at 128 x 64
+    # that window holds the whole picture, so every later command hits and
+    # its strips start while the new size crosses into the clk domain. The
+    # warm-up reads rows 0 to 19 only, so its beats are the same with
+    # either height. Each raced macroblock is one 16x16 single, a single
+    # command, whose rows cross row 39, the last row at the first height:
+    # its beats follow either expect.hex (height H) or expect_before.hex
+    # (the first height) for the whole macroblock. Columns stay within 0
+    # to 107, inside the window.
+    case = CaseBuilder("size_race", 128, 64, 1313)
+    case.content(0)
+    case.content(1)
+    case.height_before = 40
+    case.round_macroblocks = 2
+    rng = case.rng
+    full = LAYOUTS["16x16"][0]
+    for ref in (0, 1):
+        case.macroblock(ref, 0)
+        case.single(ref, ref, full, 0, 0, 1, 0, 0)
+    for race in range(6):
+        for ref in (0, 1):
+            case.macroblock((2 * race + ref) % 6, 2)
+            mvx = quarter_vector(rng, 6, rng.randrange(4))
+            mvy = quarter_vector(rng, 2, rng.randrange(4))
+            case.single(ref, ref, full, mvx, mvy, rng.randint(16, 48), rng.randint(-8, 8), 5)
+    return case
+
+
 CASE_FUNCTIONS = [
     case_workload,
     case_shapes,
@@ -566,6 +606,7 @@ CASE_FUNCTIONS = [
     lambda: case_short("reset_cfg", 909, 4),
     case_regs,
     case_order,
+    case_size_race,
 ]
 
 # ----------------------------------------------------------------------------
@@ -624,6 +665,32 @@ def build(case):
     return residuals, result
 
 
+def build_before(case, residuals, result):
+    """Beats of the same stream with every command at the first height."""
+    height = case.height_before
+    contents = {slot: lmc.Reference(reference.width, height, reference.stored[:height],
+                                    reference.records)
+                for slot, reference in case.contents.items()}
+    stream = lmc.Stream(case.width, height, contents,
+                        [(case.store_map >> (2 * s)) & 3 for s in range(16)])
+    before = stream.run(case.commands, residuals)
+    assert not before.errors and not result.errors
+    assert [pos for pos, _ in before.beats] == [pos for pos, _ in result.beats]
+    # no fill after the warm-up round, at either height
+    assert len(result.tags.fills) == 2 and len(before.tags.fills) == 2
+    count = case.round_macroblocks
+    assert result.macroblock_count % count == 0
+    for mb in range(result.macroblock_count):
+        first = result.macroblocks[mb][2]
+        end = (result.macroblocks[mb + 1][2] if mb + 1 < result.macroblock_count
+               else len(result.beats))
+        same = before.beats[first:end] == result.beats[first:end]
+        # the warm-up round is the same at both heights; every raced
+        # macroblock differs, so the height it used shows
+        assert same == (mb < count), mb
+    return before
+
+
 def params_words(case, residuals, result):
     # params.hex words
     #   0 W                         7 last macroblock of the figure window
@@ -639,10 +706,15 @@ def params_words(case, residuals, result):
     switch = case.switch_index if case.switch_index is not None else NONE
     after = case.store_map_after if case.store_map_after is not None else case.store_map
     fills = len(result.tags.fills) if result.fill_count_exact else NONE
-    return [case.width, case.height, len(case.commands), len(residuals), len(result.beats),
-            result.macroblock_count, figure[0], figure[1], case.store_map, after, switch,
-            result.switch_beat if result.switch_beat is not None else NONE,
-            len(result.errors), fills]
+    # and, for a case with a size change (size_race only),
+    #  14 first picture height     15 macroblocks a round
+    words = [case.width, case.height, len(case.commands), len(residuals), len(result.beats),
+             result.macroblock_count, figure[0], figure[1], case.store_map, after, switch,
+             result.switch_beat if result.switch_beat is not None else NONE,
+             len(result.errors), fills]
+    if case.height_before is not None:
+        words += [case.height_before, case.round_macroblocks]
+    return words
 
 
 def write_case(case):
@@ -665,6 +737,10 @@ def write_case(case):
                 ["%08x%08x%08x" % entry for entry in result.macroblocks])
     write_lines(os.path.join(folder, "errors.hex"),
                 hex_words([(index << 4) | code for index, code in result.errors], 8))
+    if case.height_before is not None:
+        before = build_before(case, residuals, result)
+        write_lines(os.path.join(folder, "expect_before.hex"),
+                    hex_words([(pos << 32) | data for pos, data in before.beats], 12))
     if case.pacing:
         # with no reservation held at any check, the model's fills are exact
         assert result.fill_count_exact

@@ -10,6 +10,7 @@
     logic [63:0]  cmds          [0:CMD_MAX-1];
     logic [35:0]  resids        [0:RESID_MAX-1];
     logic [47:0]  expect_beats  [0:EXPECT_MAX-1];
+    logic [47:0]  expect_before [0:EXPECT_MAX-1];
     logic [95:0]  mbidx         [0:MB_MAX-1];
     logic [31:0]  sched         [0:EXPECT_MAX-1];
     logic [31:0]  error_events  [0:1023];
@@ -192,6 +193,17 @@
 
         $display("case %s: %0d x %0d, %0d commands, %0d residual beats, %0d beats, %0d macroblocks",
                  name, pic_width, pic_height, n_cmds, n_resids, n_expected, n_mbs);
+    endtask
+
+    // expect_before.hex: the beats with every command at the first picture
+    // height (params word 14), for the size_race run
+    task automatic load_expect_before();
+        string path;
+        for (int i = 0; i < EXPECT_MAX; i++) begin
+            expect_before[i] = 48'd0;
+        end
+        read_required("expect_before.hex", path);
+        $readmemh(path, expect_before);
     endtask
 
     task automatic load_schedule();

@@ -463,10 +463,33 @@
     // East checker
     // ========================================================================
 
+    // In the size_race run, from beat race_first_beat on, each beat must be
+    // the one of expect_beats (the case's height) or of expect_before (the
+    // first height), and a macroblock must follow one height for all its
+    // beats. The checker notes the height that each macroblock follows and
+    // the first beat that matches neither; the run judges them once its
+    // rounds are over, so that a round that stops is reported as such.
+    localparam int HEIGHT_UNKNOWN = 0;
+    localparam int HEIGHT_CASE    = 1;
+    localparam int HEIGHT_FIRST   = 2;
+    localparam int HEIGHT_MIXED   = 3;
+    localparam int HEIGHT_NEITHER = 4;
+
+    bit    race_check;
+    int    race_first_beat;
+    int    race_mb;
+    int    race_height [0:MB_MAX-1];
+    int    race_neither;
+    string race_neither_text;
+
     initial begin
         exp_next        = 0;
         beats_seen      = 0;
         last_beat_cycle = 0;
+        race_check      = 1'b0;
+        race_first_beat = 0;
+        race_mb         = -1;
+        race_neither    = 0;
     end
 
     function automatic string beat_text(input logic [47:0] beat);
@@ -481,7 +504,10 @@
             if (exp_next >= n_expected) begin
                 fail($sformatf("beat %0d beyond the %0d expected: got %s", exp_next, n_expected, beat_text(got)));
             end
-            if (got !== expect_beats[exp_next]) begin
+            if (race_check && exp_next >= race_first_beat) begin
+                check_raced_beat(got);
+            end
+            else if (got !== expect_beats[exp_next]) begin
                 fail($sformatf("beat %0d mismatch: expected %s, got %s",
                                exp_next, beat_text(expect_beats[exp_next]), beat_text(got)));
             end
@@ -492,6 +518,47 @@
             last_progress = cycle;
         end
     end
+
+    task automatic check_raced_beat(input logic [47:0] got);
+        int mb;
+        bit as_case;
+        bit as_first;
+        mb = mb_of_beat(exp_next);
+        if (mb != race_mb) begin
+            race_mb         = mb;
+            race_height[mb] = HEIGHT_UNKNOWN;
+        end
+        as_case  = (got === expect_beats[exp_next]);
+        as_first = (got === expect_before[exp_next]);
+        if (!as_case && !as_first) begin
+            if (race_neither == 0) begin
+                race_neither_text = $sformatf("beat %0d of macroblock %0d: expected %s at the case's height or %s at the first height, got %s",
+                                              exp_next, mb, beat_text(expect_beats[exp_next]),
+                                              beat_text(expect_before[exp_next]), beat_text(got));
+            end
+            race_neither    = race_neither + 1;
+            race_height[mb] = HEIGHT_NEITHER;
+        end
+        if (race_height[mb] == HEIGHT_NEITHER) begin
+            return;
+        end
+        if (as_case && !as_first) begin
+            if (race_height[mb] == HEIGHT_FIRST || race_height[mb] == HEIGHT_MIXED) begin
+                race_height[mb] = HEIGHT_MIXED;
+            end
+            else begin
+                race_height[mb] = HEIGHT_CASE;
+            end
+        end
+        if (as_first && !as_case) begin
+            if (race_height[mb] == HEIGHT_CASE || race_height[mb] == HEIGHT_MIXED) begin
+                race_height[mb] = HEIGHT_MIXED;
+            end
+            else begin
+                race_height[mb] = HEIGHT_FIRST;
+            end
+        end
+    endtask
 
     // ========================================================================
     // Reset checks

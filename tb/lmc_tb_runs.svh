@@ -713,6 +713,183 @@
     endtask
 
     // ========================================================================
+    // size_race
+    // ========================================================================
+
+    // PIC_SIZE is written while STATUS.idle is 1, and the next commands follow
+    // before the new size has reached the clk domain. A command in flight when
+    // the size changes may use either value (interface, section 6.2); each
+    // must still complete. Round 0 fills one window per list at the first
+    // height. In each later round the write of the case's height starts
+    // right after a STATUS read that shows idle, and the round's commands are
+    // released at the falling clk edge after the delay-th rising edge that
+    // follows the rise of cfg_req: delay is the round number minus one, or
+    // +race_delay in every round. Each round must deliver all its beats and
+    // show STATUS.idle within race_bound cycles of its commands. Once it is
+    // idle, the first height is written again. After the last round, every
+    // raced beat must match one of the two heights and every raced
+    // macroblock, one command, must follow one height for all its beats.
+
+    // Clk cycles in one cfg_clk period, rounded up
+    function automatic int cfg_period_cycles();
+        return int'($ceil(10.0 / period_ns));
+    endfunction
+
+    // Bound on a raced round, from the release of its commands to the end of
+    // the STATUS read that shows idle. Each raced macroblock is one 16x16
+    // single that hits in the tiles: four strips of at most Hp + 7 = 23
+    // cycles each (plan, section 4.2), and its last beat leaves 14 cycles
+    // after its last row is read (plan, section 5.1). The bound doubles that
+    // for the command path, the record reader and the residual FIFO, and adds
+    // two STATUS reads of at most 8 cfg_clk periods each.
+    function automatic int race_bound(input int macroblocks);
+        return 2 * (macroblocks * 4 * 23 + 14) + 2 * 8 * cfg_period_cycles();
+    endfunction
+
+    task automatic race_idle(input int round, input int end_mb, input int round_mbs, input longint released,
+                             input int bound);
+        logic [31:0] status;
+        forever begin
+            if (cycle - released > longint'(bound)) begin
+                fail($sformatf("round %0d not complete within %0d cycles of its commands: commands %0d/%0d, residual %0d/%0d, beats %0d/%0d (%0d of the round's %0d), requests %0d, tags busy %0d",
+                               round, bound, cmd_next, mb_first_cmd(end_mb), resid_next, mb_first_resid(end_mb),
+                               exp_next, mb_first_beat(end_mb), exp_next - mb_first_beat(end_mb - round_mbs),
+                               mb_first_beat(end_mb) - mb_first_beat(end_mb - round_mbs), fetch_requests, busy_tags()));
+            end
+            if (exp_next >= mb_first_beat(end_mb)) begin
+                cfg_read(REG_STATUS, status);
+                if (status[STATUS_IDLE]) begin
+                    break;
+                end
+            end
+            else begin
+                @(posedge clk);
+            end
+        end
+        if (cycle - released > longint'(bound)) begin
+            fail($sformatf("round %0d shows STATUS.idle %0d cycles after its commands, the bound is %0d",
+                           round, cycle - released, bound));
+        end
+    endtask
+
+    task automatic run_size_race();
+        int          height_first;
+        int          round_mbs;
+        int          rounds;
+        int          delay;
+        int          bound;
+        int          end_mb;
+        bit          fixed_delay;
+        longint      write_start;
+        longint      write_acked;
+        longint      released;
+        logic [31:0] status;
+        string       heights;
+        int          mixed;
+
+        if (params[14] === PARAM_ABSENT || params[15] === PARAM_ABSENT) begin
+            fail("case has no first height and round size (params words 14 and 15)");
+        end
+        height_first = int'(params[14]);
+        round_mbs    = int'(params[15]);
+        if (round_mbs < 1 || n_mbs % round_mbs != 0 || n_mbs / round_mbs < 2) begin
+            fail($sformatf("%0d macroblocks do not make rounds of %0d", n_mbs, round_mbs));
+        end
+        rounds      = n_mbs / round_mbs;
+        mixed       = 0;
+        fixed_delay = $value$plusargs("race_delay=%d", delay);
+        bound       = race_bound(round_mbs);
+        load_expect_before();
+        power_on();
+        cfg_write(REG_PIC_SIZE, pic_size_word(pic_width, height_first));
+        cfg_expect(REG_PIC_SIZE, pic_size_word(pic_width, height_first), 32'h1FFF_1FFF, "PIC_SIZE first height");
+
+        // round 0: the tiles are filled at the first height
+        last_progress  = cycle;
+        traffic_active = 1'b1;
+        cmd_end        = mb_first_cmd(round_mbs);
+        resid_end      = mb_first_resid(round_mbs);
+        while (exp_next < mb_first_beat(round_mbs)) begin
+            @(posedge clk);
+        end
+        forever begin
+            cfg_read(REG_STATUS, status);
+            if (status[STATUS_IDLE]) begin
+                break;
+            end
+        end
+        race_first_beat = mb_first_beat(round_mbs);
+        race_check      = 1'b1;
+        $display("size_race: %0d x %0d first, %0d x %0d raced, %0d rounds of %0d macroblocks, bound %0d cycles a round",
+                 pic_width, height_first, pic_width, pic_height, rounds - 1, round_mbs, bound);
+
+        for (int round = 1; round < rounds; round++) begin
+            if (!fixed_delay) begin
+                delay = round - 1;
+            end
+            end_mb = (round + 1) * round_mbs;
+            cfg_read(REG_STATUS, status);
+            if (!status[STATUS_IDLE]) begin
+                fail($sformatf("round %0d: STATUS.idle is 0 before the write (STATUS %h)", round, status));
+            end
+            fork
+                begin
+                    cfg_write(REG_PIC_SIZE, pic_size_word(pic_width, pic_height));
+                end
+                begin
+                    @(posedge cfg_req);
+                    write_start = cycle;
+                    wait_clk(delay);
+                    @(negedge clk);
+                    released  = cycle;
+                    cmd_end   = mb_first_cmd(end_mb);
+                    resid_end = mb_first_resid(end_mb);
+                end
+                begin
+                    @(posedge cfg_clk iff cfg_ack);
+                    write_acked = cycle;
+                end
+            join
+            race_idle(round, end_mb, round_mbs, released, bound);
+            heights = "";
+            for (int mb = round * round_mbs; mb < end_mb; mb++) begin
+                if (race_height[mb] == HEIGHT_FIRST) begin
+                    heights = {heights, $sformatf(" %0d", height_first)};
+                end
+                else if (race_height[mb] == HEIGHT_CASE) begin
+                    heights = {heights, $sformatf(" %0d", pic_height)};
+                end
+                else if (race_height[mb] == HEIGHT_MIXED) begin
+                    heights = {heights, " mixed"};
+                    mixed   = mixed + 1;
+                end
+                else if (race_height[mb] == HEIGHT_NEITHER) begin
+                    heights = {heights, " neither"};
+                end
+                else begin
+                    heights = {heights, " either"};
+                end
+            end
+            $display("size_race round %0d: write from cycle %0d, acknowledged at cycle %0d, commands from cycle %0d (delay %0d); %0d beats, idle %0d cycles after the commands; heights used:%s",
+                     round, write_start, write_acked, released, delay,
+                     mb_first_beat(end_mb) - mb_first_beat(round * round_mbs), cycle - released, heights);
+            cfg_expect(REG_PIC_SIZE, pic_size_word(pic_width, pic_height), 32'h1FFF_1FFF, "PIC_SIZE after the raced write");
+            cfg_write(REG_PIC_SIZE, pic_size_word(pic_width, height_first));
+        end
+
+        // every round completed; each raced command uses one height for all
+        // its beats
+        if (race_neither > 0) begin
+            fail($sformatf("%0d raced beats match neither height, the first: %s", race_neither, race_neither_text));
+        end
+        if (mixed > 0) begin
+            fail($sformatf("%0d raced macroblocks mix beats of both heights", mixed));
+        end
+        wait_idle();
+        check_case_totals();
+    endtask
+
+    // ========================================================================
     // Test selection
     // ========================================================================
 
@@ -755,6 +932,7 @@
             "reset_core": run_reset_core();
             "reset_cfg":  run_reset_cfg();
             "regs":       run_regs();
+            "size_race":  run_size_race();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 

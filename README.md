@@ -190,7 +190,15 @@ misses of the project's own; no sign-off check is open):
   check are seen to fail on bad copies of eco1's files by `make
   metal-eco-negative`, runs/eco1/metal_eco_negative.txt);
 - no spare flip-flop is made (plan, section 8.6): a change that needs new
-  state cannot be made by metal only.
+  state cannot be made by metal only;
+- a PIC_SIZE write that the interface allows (started while STATUS.idle
+  is 1) with commands sent 0 to 2 cycles after it can stop the block or
+  give a command beats of both picture heights; the interface (section
+  6.2) lets a command in flight use either value. `make size-race` fails
+  on the frozen RTL and stays as a listed miss; the integration notes
+  (section 6) ask the top to send no command until the write is
+  acknowledged, which passes (runs/runs.rst, section 2.38;
+  signoff/pending, pic-size-race).
 
 RTL freeze is declared again at commit 87a050c (every input pin straight
 into a port register; the reason is r10's worst setup path through the
@@ -223,6 +231,7 @@ Python 3 and rumur (Debian package, for `make model`).
 | `make eco1`, `make revb_eco1` | CR1 by metal only on the base's or revision B's final database (build/luma_mc/eco1, build/luma_mc/revb_eco1); `make eco1_signoff` and `make revb_eco1_signoff` sign them off, `make eco1-checks` and `make eco1-clock` (and the revb_eco1 ones) measure them |
 | `make eco1-src`, `make eco1-synth`, `make eco1-bench`, `make eco1-bench-negative` | the patched copy of the sources for CR1, its synthesis (the equivalence reference), its bench, and the patched bench on copies that lack each part of CR1 (must fail) |
 | `make metal_eco_empty` | the metal-only method with an empty change on the base's final database |
+| `make size-race` | the bench run size_race (PIC_SIZE written while STATUS.idle is 1, commands 0 to 5 cycles after the write starts), built in Verilator outside the sign-off bench list and CI; it fails on the frozen RTL and is a listed miss (`SIZE_RACE_ARGS=+race_delay=80` sends the commands after the write's acknowledge, and passes) |
 | `make metal-eco-negative` | the metal-only method's comparison and held-wiring check on three bad copies of eco1's files (a net left out of the change list, a spare moved one site, a held wire made longer); each must fail for its reason (runs/eco1/metal_eco_negative.txt) |
 | `make signoff_base` | the base's part of `make signoff` |
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
