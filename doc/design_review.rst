@@ -258,7 +258,10 @@ The plan's section on release 1.1 (spare cells and the metal-only change
 CR1) was reviewed before it was built. Its findings S1 to S5 are given in
 the following table, with the runs and checks that cover each so far
 (runs/runs.rst, sections 2.29 and on; release 1.1: r19, r21, r23 and
-r24).
+r24, repeated with the same final databases by r25 to r28, the whole
+make signoff at the release commit, section 2.37). The metal-only
+method's comparison and held-wiring check are also seen to fail on bad
+copies of eco1's files (make metal-eco-negative, section 2.39).
 
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result

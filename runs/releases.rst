@@ -9,6 +9,9 @@ Releases
 Each release is named by the commit of main that holds it and by the
 commits of its release runs (``signoff run ... --release``). A tag, where
 a copy of the repository carries one, only points at the same commit.
+Release 1.1 was first given as commit 7be3780, whose ECO variants were
+made again in a build folder that fcb1720 had started; it is now commit
+c4056e9, at which one make signoff ran whole.
 
 =======  =========  ==================================  ======================================  ==========================================
 release  commit     release runs                        holds                                   open
@@ -18,12 +21,12 @@ release  commit     release runs                        holds                   
                     revision B: r13's final database    PASS with the project's own checks;     markers (cause not found); no single
                     at 274906e, SIGNOFF PASS, 30        hand-off views, integration notes       clean make signoff of both revisions
                     passed                                                                      recorded here
-1.1      7be3780    base: r19's final database at       base (r19) and revision B (r21) with    register skew 67.3 ps at SS (aim 50);
-                    fcb1720, SIGNOFF PASS, 29 passed;   70 spare groups; CR1 by metal only on   mutants 25 and 111; router re-read and
-                    revision B: r21's at fcb1720,       each: eco1 (r23) and revb_eco1 (r24);   corner-spacing causes not found; no
-                    SIGNOFF PASS, 30 passed; eco1:      all four signed off with --record and   single make signoff ran whole at 7be3780
-                    r23's at 7be3780, SIGNOFF PASS, 30  the project's own checks                (fcb1720's stopped in revb_eco1; the
-                    passed;                             (runs/runs.rst, sections 2.35, 2.36)    ECO variants were made again at 7be3780
-                    revb_eco1: r24's at 7be3780,                                                in the same checkout)
-                    SIGNOFF PASS, 30 passed
+1.1      c4056e9    base: r25's final database at       base (r25) and revision B (r27) with    register skew 67.3 ps at SS (aim 50);
+                    c4056e9, SIGNOFF PASS, 29 passed;   70 spare groups; CR1 by metal only on   mutants 25 and 111; router re-read and
+                    eco1: r26's, SIGNOFF PASS, 30       each: eco1 (r26) and revb_eco1 (r28);   corner-spacing causes not found; a
+                    passed; revision B: r27's,          all four from one make signoff with     PIC_SIZE write with commands in flight
+                    R27_REL; revb_eco1: r28's,          --record at c4056e9 from an empty       can stop the block (make size-race, a
+                    R28_REL                             build folder, the same databases as     listed miss)
+                                                        r19, r23, r21 and r24 (runs/runs.rst,
+                                                        sections 2.35 to 2.37)
 =======  =========  ==================================  ======================================  ==========================================

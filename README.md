@@ -29,23 +29,21 @@ the plan (doc/plan.rst, section 8.6).
 ## Targets and results
 
 The table compares the targets of the specification with the measured
-figures of release 1.1, commit 7be3780. `make signoff RECORD=--record`
-at commit fcb1720, from a fresh checkout with an empty build folder,
-built and signed off the base (r19), eco1 (r20) and revision B (r21),
-and stopped in revb_eco1's metal-only stage (r22: the router could not
-clear a short against one of its own obstructions). Commit 7be3780
-changes that stage's script alone; in the same checkout, pulled to it,
-the content stamps kept the base's and revision B's stages, and eco1
-(r23) and revb_eco1 (r24) were made again and signed off with --record.
-Each of the four final databases then passed `signoff run ... --release`
-(runs/runs.rst, sections 2.35 and 2.36). No single `make signoff` ran
-whole at 7be3780. runs/signoff.csv holds the recorded figures.
+figures of release 1.1, commit c4056e9. `make signoff RECORD=--record`
+ran whole at c4056e9 in a fresh checkout with an empty build folder, in
+208 minutes on 15 cores (with other runs beside it for part of the time): it built and signed off the base (r25),
+eco1 (r26), revision B (r27) and revb_eco1 (r28), with the project's own
+checks. Each of the four final databases, DEFs and netlists has the same
+SHA-256 as that of the earlier runs r19, r23, r21 and r24, whose figures
+and reports the table and runs/ cite (runs/runs.rst, sections 2.35 to
+2.37). Each database then passed `signoff run ... --release`.
+runs/signoff.csv holds the recorded figures.
 
 Timing figures are the sign-off command's (extracted parasitics, every
 mode, SS and FF) unless a row says otherwise. Bench figures are from the
 sign-off run's bench. Spare cells are counted apart from the logic.
 
-| target | required | base, run r19 | eco1, run r23 | revision B, run r21 | revb_eco1, run r24 |
+| target | required | base, runs r19 and r25 | eco1, runs r23 and r26 | revision B, runs r21 and r27 | revb_eco1, runs r24 and r28 |
 |---|---|---|---|---|---|
 | bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles (`bench_mb_cycles`) | 168 cycles (patched bench) | 168 cycles (same RTL) | 168 cycles (patched bench) |
 | latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles (CR1 changes registers only) | 14 cycles | 14 cycles |
@@ -66,29 +64,28 @@ sign-off run's bench. Spare cells are counted apart from the logic.
 | power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW | 125.9 mW | 125.9 mW |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: record run 27 passed; release run 29 passed (lock and record among them) | SIGNOFF PASS: record run 29 passed (frozen with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed | SIGNOFF PASS: record run 29 passed (frozen against the base, goals with 38 cells touched, 0.055%); release run 30 passed | SIGNOFF PASS: record run 29 passed (frozen against revision B with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed |
 
-The base's record run has lock not applicable: the fresh checkout stood
-in a folder without the locked limits beside it; its release run, with
-them, passed lock.
+The sign-off row gives r19's to r24's runs; r25 to r28 passed the same
+checks (section 2.37), with lock compared in each.
 
 ## Releases
 
 runs/releases.rst lists each release by the commit of its release runs,
 what it holds and what is open; nothing rests on a tag.
 
-Release 1.1 is commit 7be3780 of main. Its release runs:
+Release 1.1 is commit c4056e9 of main. Its release runs, each on the
+final database of the whole `make signoff` at c4056e9 (section 2.37):
 
-- base: `signoff run signoff/luma_mc.toml --release` on r19's final
-  database at fcb1720 (the stage's inputs are the same at 7be3780):
-  SIGNOFF PASS, 29 passed (runs/excerpts/r19_release_base.txt);
-- revision B: `signoff run signoff/luma_mc_revb.toml --release` on r21's
-  final database at fcb1720 (likewise): SIGNOFF PASS, 30 passed
-  (runs/excerpts/r21_release_revb.txt);
-- eco1: `signoff run signoff/luma_mc_eco1.toml --release` on r23's final
-  database at 7be3780: SIGNOFF PASS, 30 passed (runs/excerpts/r23_release_eco1.txt);
-  r20, eco1 at fcb1720, passed the same run with 30 passed;
+- base: `signoff run signoff/luma_mc.toml --release` on r25: SIGNOFF
+  PASS, 29 passed (runs/excerpts/r25_release_base.txt);
+- eco1: `signoff run signoff/luma_mc_eco1.toml --release` on r26:
+  SIGNOFF PASS, 30 passed (runs/excerpts/r26_release_eco1.txt);
+- revision B: `signoff run signoff/luma_mc_revb.toml --release` on r27:
+  R27_RELEASE (runs/excerpts/r27_release_revb.txt);
 - revb_eco1: `signoff run signoff/luma_mc_revb_eco1.toml --release` on
-  r24's final database at 7be3780: SIGNOFF PASS, 30 passed
-  (runs/excerpts/r24_release_revb_eco1.txt).
+  r28: R28_RELEASE (runs/excerpts/r28_release_revb_eco1.txt).
+
+The same databases had passed the release runs as r19, r21, r23 and r24
+at commits fcb1720 and 7be3780 (sections 2.35 and 2.36).
 
 The project's own measures pass: on the base and revision B (`make
 project-checks`, `make revb-checks`) utilization, SLVT share, cell
@@ -98,7 +95,9 @@ four-state reset simulation; on both ECO variants (`make eco1-checks`,
 `make revb_eco1-checks`) utilization, cell count and the floorplan, pin,
 scan and spare rules, and the clock tree comparison against their
 revision (`make eco1-clock`, `make revb_eco1-clock`). Later commits on main
-change documents only.
+change documents, the hand-off rules (views of the ECO variants), the
+metal-only method's bad-input checks and the separate bench run
+size_race; none changes a stage that builds a database.
 
 Release 1.0 is commit 3aba81e (base r11 and revision B r13, both signed
 off with the release bars; no spare cells).
@@ -167,7 +166,11 @@ misses of the project's own; no sign-off check is open):
   which changes pixel outputs only while pix_valid is low) is not
   equivalent at the ports and no test can observe it within the
   interface; 111 (main_go in pro_finish) has neither a test nor a
-  decided proof (`make mutant-proofs-open` fails until one is found);
+  decided proof (`make mutant-proofs-open` fails until one is found): it
+  differs only where a strip's last record set is not loaded by its last
+  row, which a steady picture size should not allow (argued, not proved),
+  and which a PIC_SIZE change in flight reaches, stopping the design too
+  (runs/runs.rst, section 2.38);
 - a new router session on a routed database of this design keeps about
   560 M1 and M2 spacing markers in wires that it did not change, and a
   routing session with the other nets held as special wires reports no
@@ -177,10 +180,6 @@ misses of the project's own; no sign-off check is open):
   routing, revision B routes every net again from its guides, and the
   metal-only method checks its spliced wiring and routes again around
   each marker (runs/runs.rst, sections 2.21, 2.25 and 2.33);
-- no single `make signoff` ran whole at the release commit 7be3780:
-  the run from an empty build folder at fcb1720 stopped in revb_eco1's
-  metal-only stage, and the ECO variants were made again at 7be3780 in
-  the same build folder (signoff/pending, single-run);
 - hold at FF is +2.3 ps at sign-off on all four final databases: it
   passes, with little margin;
 - the metal-only method's empty change ran no router (the router refuses
