@@ -25,8 +25,8 @@ release  commit     release runs                        holds                   
                     c4056e9, SIGNOFF PASS, 29 passed;   70 spare groups; CR1 by metal only on   mutants 25 and 111; router re-read and
                     eco1: r26's, SIGNOFF PASS, 30       each: eco1 (r26) and revb_eco1 (r28);   corner-spacing causes not found; a
                     passed; revision B: r27's,          all four from one make signoff with     PIC_SIZE write with commands in flight
-                    R27_REL; revb_eco1: r28's,          --record at c4056e9 from an empty       can stop the block (make size-race, a
-                    R28_REL                             build folder, the same databases as     listed miss)
-                                                        r19, r23, r21 and r24 (runs/runs.rst,
+                    SIGNOFF PASS, 30 passed;            --record at c4056e9 from an empty       can stop the block (make size-race, a
+                    revb_eco1: r28's, SIGNOFF PASS,     build folder, the same databases as     listed miss)
+                    30 passed                           r19, r23, r21 and r24 (runs/runs.rst,
                                                         sections 2.35 to 2.37)
 =======  =========  ==================================  ======================================  ==========================================

@@ -31,9 +31,9 @@ the plan (doc/plan.rst, section 8.6).
 The table compares the targets of the specification with the measured
 figures of release 1.1, commit c4056e9. `make signoff RECORD=--record`
 ran whole at c4056e9 in a fresh checkout with an empty build folder, in
-208 minutes on 15 cores (with other runs beside it for part of the time): it built and signed off the base (r25),
-eco1 (r26), revision B (r27) and revb_eco1 (r28), with the project's own
-checks. Each of the four final databases, DEFs and netlists has the same
+208 minutes on 15 cores (with other runs beside it for part of the
+time): it built and signed off the base (r25), eco1 (r26), revision B
+(r27) and revb_eco1 (r28), with the project's own checks. Each of the four final databases, DEFs and netlists has the same
 SHA-256 as that of the earlier runs r19, r23, r21 and r24, whose figures
 and reports the table and runs/ cite (runs/runs.rst, sections 2.35 to
 2.37). Each database then passed `signoff run ... --release`.
@@ -54,7 +54,7 @@ sign-off run's bench. Spare cells are counted apart from the logic.
 | setup, 842 ps, SS 0.63 V 100 C | >= 0 | +15.1 ps | +15.1 ps | +18.3 ps | +18.3 ps |
 | hold, SS and FF, func and shift | >= 0 | +2.3 ps (func and shift, FF); +13.4 ps shift at SS | +2.3 ps (FF) | +2.3 ps (FF; one register swapped to RVT by the hold step) | +2.3 ps (FF) |
 | spare cells | plan: about 1% of the cells, groups on a 20 um pitch, every logic cell within about 15 um | 70 groups of 10 gates and a tie cell; farthest logic cell 13.52 um from a group | 6 gates used in spare_g66 and spare_g67 | as r19 (the base's groups, untouched by the stage) | 6 gates used in spare_g66 and spare_g67 |
-| metal-only change | no cell added, removed, moved or resized; only the changed nets routed | -- | 0 cells changed of 568,026 (fill and taps included); 0 cells changed of 568,026 (fill and taps included); 15 nets routed (13 of the delta, 2 tie nets) on M2 to M5, 67,869 nets with the same wiring; the router's checker clean on the second routing attempt (3 places avoided) | -- | 0 cells changed of 567,767; 15 nets routed on M2 to M5, 67,906 nets with the same wiring; the checker clean on the third attempt (4 places avoided) |
+| metal-only change | no cell added, removed, moved or resized; only the changed nets routed | -- | 0 cells changed of 568,026 (fill and taps included); 15 nets routed (13 of the delta, 2 tie nets) on M2 to M5, 67,869 nets with the same wiring; the router's checker clean on the second routing attempt (3 places avoided) | -- | 0 cells changed of 567,767; 15 nets routed on M2 to M5, 67,906 nets with the same wiring; the checker clean on the third attempt (4 places avoided) |
 | memory clock ahead of registers at FF | >= 45 ps | 55.6 to 65.4 ps (scripts/check_memory_clock.py) | clock tree frozen (clock tree comparison: PASS) | 55.6 to 65.5 ps | clock tree frozen (clock tree comparison: PASS) |
 | memory input hold at FF, by class | >= 0 | write data +25.9 ps, address +32.9 ps, enable +35.9 ps | -- | write data +25.2 ps, address +32.6 ps, enable +36.4 ps | -- |
 | register clock skew | -- (aim: skew under 50 ps at SS) | 67.3 ps SS, 48.2 ps FF; insertion 299.5 to 366.7 ps SS | frozen tree | 66.7 ps SS, 47.5 ps FF (tree frozen) | frozen tree |
@@ -62,10 +62,10 @@ sign-off run's bench. Spare cells are counted apart from the logic.
 | router markers, DRC, LVS | 0, pass, pass | 0, pass (29,337 stock-rule markers not judged), pass | 0, pass, pass | 0, pass (29,353 stock-rule markers not judged), pass | 0, pass (29,353 stock-rule markers not judged), pass |
 | static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | 2.38% VDD | 2.38% (worst rail) | 2.38% (worst rail) |
 | power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW | 125.9 mW | 125.9 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: record run 27 passed; release run 29 passed (lock and record among them) | SIGNOFF PASS: record run 29 passed (frozen with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed | SIGNOFF PASS: record run 29 passed (frozen against the base, goals with 38 cells touched, 0.055%); release run 30 passed | SIGNOFF PASS: record run 29 passed (frozen against revision B with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: r25 record run 28 passed (lock compared); release run 29 passed (lock and record among them) | SIGNOFF PASS: r26 record run 29 passed (frozen with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed | SIGNOFF PASS: r27 record run 29 passed (frozen against the base, goals with 38 cells touched, 0.055%); release run 30 passed | SIGNOFF PASS: r28 record run 29 passed (frozen against revision B with base_layers and clock_tree, equiv to the patched RTL, goals: 0 cells added, moved, resized or removed, 15 nets rerouted); release run 30 passed |
 
-The sign-off row gives r19's to r24's runs; r25 to r28 passed the same
-checks (section 2.37), with lock compared in each.
+The sign-off row gives the runs at the release commit, r25 to r28
+(section 2.37); r19 to r24 had passed the same checks.
 
 ## Releases
 
@@ -80,9 +80,9 @@ final database of the whole `make signoff` at c4056e9 (section 2.37):
 - eco1: `signoff run signoff/luma_mc_eco1.toml --release` on r26:
   SIGNOFF PASS, 30 passed (runs/excerpts/r26_release_eco1.txt);
 - revision B: `signoff run signoff/luma_mc_revb.toml --release` on r27:
-  R27_RELEASE (runs/excerpts/r27_release_revb.txt);
+  SIGNOFF PASS, 30 passed (runs/excerpts/r27_release_revb.txt);
 - revb_eco1: `signoff run signoff/luma_mc_revb_eco1.toml --release` on
-  r28: R28_RELEASE (runs/excerpts/r28_release_revb_eco1.txt).
+  r28: SIGNOFF PASS, 30 passed (runs/excerpts/r28_release_revb_eco1.txt).
 
 The same databases had passed the release runs as r19, r21, r23 and r24
 at commits fcb1720 and 7be3780 (sections 2.35 and 2.36).
