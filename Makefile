@@ -32,6 +32,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/revb.mk
 include flow/eco1.mk
+include flow/cr2.mk
 include flow/metal_eco.mk
 include flow/handoff.mk
 include flow/check.mk

@@ -327,6 +327,11 @@ port between that write's request and its acknowledge. The interface
 lets a command in flight use either picture size, but the RTL of this
 release does not meet that: a new size that lands in the clk domain while
 a strip is generated can stop the block (runs/runs.rst, section 2.38).
+Change request CR2 ("luma_mc change requests CR1 and CR2", section 6)
+makes the block apply a PIC_SIZE write only while STATUS.idle is 1 and
+hold its acknowledge until then, and sets the ID's revision field to
+0x02. It exists on the source side only: no revision of this release
+carries it, and the rule above holds for all four.
 
 7. Scan
 =======

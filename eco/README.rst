@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   README.rst : change request CR1 as patches to a source copy
+   README.rst : change requests CR1 and CR2 as patches to a source copy
    ============================================================================
 
-==============================
-luma_mc change request CR1
-==============================
+=======================================
+luma_mc change requests CR1 and CR2
+=======================================
 
 1. The change
 =============
@@ -149,3 +149,142 @@ same_cycle     series and the deliberate test bug        clear sweep at offset 0
 The target passes only if each run ends in SIGNOFF FAIL and its regs run
 prints the bench's own failure line for that check. The results are
 recorded in runs/eco1/bench_negative.rst.
+
+6. Change request CR2 (source side)
+===================================
+
+6.1 The change
+--------------
+
+In the frozen RTL (the base, revision B and both CR1 revisions) a
+PIC_SIZE write takes effect as soon as it reaches the clk domain. A
+write that lands while a strip is generated gives the strip generator's
+clamp step and line step different heights: the block stops, or a
+command gets beats of both heights (runs/runs.rst, section 2.38;
+signoff/pending, pic-size-race). The integration notes therefore ask
+the top to send no command between the write's request and its
+acknowledge.
+
+CR2 follows CR1 and changes the register port:
+
+* ID reads 0x4C4D0102 (revision field 0x02).
+* A PIC_SIZE write takes effect only in a clk cycle in which STATUS.idle
+  is 1, and is acknowledged after that cycle; while the block is busy,
+  the write and its acknowledge wait. A command sent before the
+  acknowledge uses the old or the new size, one of them for all its
+  beats; a command sent after it uses the new size.
+
+In lmc_regs the write that loads the size registers becomes
+write_pic_size & idle, and core_ack is not raised while a PIC_SIZE
+write waits (size_wait = port_we & (port_addr == PIC_SIZE) & ~idle).
+idle is the register behind STATUS.idle, an input of lmc_regs already;
+no other module changes.
+
+Why the registered idle suffices: if idle is 1 in cycle c, the
+sequencer held no command, strip or fill in cycle c - 1. A command can
+be in the queue from cycle c at the earliest. The check step takes it
+from the queue in S_IDLE and clamps its window in S_W2, four states
+later (S_IDLE, S_DEC, S_ACT, S_W1, S_W2), so at cycle c + 4 at the
+earliest; the strip generator reads the limits after the check step.
+The size registers take the new value at the edge that ends cycle c,
+and lmc_seq's width_max and height_max one edge later, so they hold the
+new size from cycle c + 2. Every command that is not finished by cycle
+c therefore reads the new size in every step. This is an argument from
+the RTL, not a proof; the bench's size_race run tests it (6.4).
+
+6.2 Patches
+-----------
+
+eco/cr2/series lists the patches, applied after those of eco/cr1:
+
+=======================  ===================================================
+patch                    content
+=======================  ===================================================
+rtl_id.patch             lmc_regs: ID constant 0x4C4D0102
+rtl_size_wait.patch      lmc_regs: a PIC_SIZE write waits for idle
+doc_plan.patch           specification, section 1: the paragraph that names
+                         the revisions gives CR2 and the revision field
+doc_interface.patch      interface, section 6.2: ID value and revision
+                         field, when a PIC_SIZE write takes effect; section
+                         6.3: a PIC_SIZE write that meets a command in
+                         flight
+tb_id.patch              bench: every run that reads ID expects 0x4C4D0102
+=======================  ===================================================
+
+The bench needs no patch for the size change itself: its size_race run
+(tb/lmc_tb_runs.svh) already requires every round to complete and every
+command to use one height. The copy's bench list adds that run to the
+project's eleven (eco/design_copy.py's RUN arguments), twelve in all,
+the most that the sign-off limits allow. The model holds no register
+rule and needs no patch.
+
+negative/size_write_dropped.patch is a deliberate fault, used only by
+the negative check: a PIC_SIZE write is acknowledged at once, as in the
+frozen RTL, but still loads the size only when idle is 1, so a write
+that meets a busy block is lost.
+
+6.3 Targets
+-----------
+
+flow/cr2.mk makes the copy and runs it:
+
+=====================  =======================================================
+target                 result
+=====================  =======================================================
+cr2-src                build/cr2/src: the sources copied, the series of
+                       eco/cr1 and then that of eco/cr2 applied, design.json
+                       written with the size_race run added
+cr2-synth              build/cr2/synth/1_synth.v: the flow's synthesis stage
+                       on the copy
+cr2-bench              signoff run signoff/luma_mc_eco1.toml -D
+                       eco1_src=build/cr2/src -D variant=cr2 --only
+                       lock,design,bench, out build/signoff/cr2_bench
+cr2-bench-negative     the copy's bench on three faulty copies (6.4)
+=====================  =======================================================
+
+6.4 Bench and negative check
+----------------------------
+
+The size_race run (case tests/cases/size_race, a 128 x 64 picture)
+fills one window for each list at height 40, then runs 20 rounds. Each
+round writes height 64 right after a STATUS read that shows idle, sends
+two 16x16 commands whose rows cross row 39, 0 to 19 clk cycles after
+the write's request (one cycle later each round), and writes height 40
+again once the round is idle. Each round must complete within 588
+cycles of its commands, every beat must match the model at one of the
+two heights, each command must follow one height for all its beats,
+and PIC_SIZE must read the new height after the write. With the bench's
+clocks the write reaches the clk domain about 16 cycles after its
+request: on the CR2 copy the rounds with delays 0 to 15 use height 40
+(the write waits for idle) and those with delays 16 to 19 use height 64.
+
+cr2-bench-negative runs the copy's bench through the same configuration
+on three copies:
+
+=============  ========================================  ===================================
+copy           patches                                   expected failure
+=============  ========================================  ===================================
+id             both series without CR2's rtl_id.patch    regs: ID reset value
+size_wait      both series without rtl_size_wait.patch   size_race: round 3 not complete
+                                                         within 588 cycles
+dropped        both series and the deliberate fault      size_race: PIC_SIZE after the raced
+                                                         write reads the old height
+=============  ========================================  ===================================
+
+The target passes only if each run ends in SIGNOFF FAIL and the named
+run prints the bench's own failure line. The results are recorded in
+runs/runs.rst, section 2.40.
+
+6.5 What is not done
+--------------------
+
+CR2 exists on the source side only. No layout carries it: there is no
+delta on a final netlist, no spare mapping, no metal-only routing, no
+equivalence check against the copy's synthesis and no sign-off run.
+Every built revision (base, revision B, eco1, revb_eco1) keeps the
+frozen behaviour, and the integration rule for PIC_SIZE writes stays in
+force for them. From the RTL, the gate-level change is expected to be
+small: the size registers' load enable and core_ack's next state each
+gain one term in idle, and the ID's bits 0 and 1 change on the read
+path. That estimate is not a measured count.
+

@@ -9,9 +9,11 @@
 # from the file's folder, so the copy's paths carry the folder as a prefix.
 # The flow settings and constraints stay those of the project. The bench
 # reads its cases from tests/cases under the root unless +cases names
-# another folder, so each run of the copy names the copy's cases.
+# another folder, so each run of the copy names the copy's cases. Each RUN
+# given after the output is one more bench run (its plusargs), appended
+# to the project's list.
 #
-#   design_copy.py SOURCE_JSON COPY_DIR OUTPUT_JSON
+#   design_copy.py SOURCE_JSON COPY_DIR OUTPUT_JSON [RUN ...]
 #
 # Every path written must exist in the copy; a missing one stops the script.
 
@@ -28,9 +30,10 @@ def under(copy_dir, path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: design_copy.py SOURCE_JSON COPY_DIR OUTPUT_JSON")
-    source, copy_dir, output = sys.argv[1:]
+    if len(sys.argv) < 4:
+        sys.exit("usage: design_copy.py SOURCE_JSON COPY_DIR OUTPUT_JSON [RUN ...]")
+    source, copy_dir, output = sys.argv[1:4]
+    runs = sys.argv[4:]
     with open(source) as handle:
         design = json.load(handle)
 
@@ -42,7 +45,10 @@ def main():
     for key in ("files", "inc", "data"):
         bench[key] = [under(copy_dir, path) for path in bench[key]]
     cases = under(copy_dir, "tests/cases")
-    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+    for run in runs:
+        if not run.startswith("+test=") or run in bench["plusargs"]:
+            sys.exit(f"design_copy: run '{run}' is not a new +test= entry")
+    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"] + runs]
     for key in ("spec", "model"):
         if design[key] is not None:
             design[key] = under(copy_dir, design[key])

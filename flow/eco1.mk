@@ -29,8 +29,9 @@ ECO1_SRC_STAMP := $(call eco1_stamp,eco1_src,$(ECO1_SOURCES) design.json eco/des
 
 .PHONY: eco1-src eco1-synth eco1-bench eco1-bench-negative
 
-# $(call eco1_copy,folder,patch files): a rejected hunk or a patch that
-# needs fuzz stops the recipe and removes the copy.
+# $(call eco1_copy,folder,patch files[,extra bench runs]): a rejected hunk
+# or a patch that needs fuzz stops the recipe and removes the copy. Each
+# extra bench run is one quoted plusargs string for eco/design_copy.py.
 define eco1_copy
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -41,7 +42,7 @@ define eco1_copy
 	    patch -p1 -d $(1) --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- < $$patch \
 	        || { echo "$@: FAIL: $$patch does not apply"; rm -rf $(1); exit 1; }; \
 	done
-	$(PYTHON) eco/design_copy.py design.json $(1) $(1)/design.json
+	$(PYTHON) eco/design_copy.py design.json $(1) $(1)/design.json $(3)
 endef
 
 # ----------------------------------------------------------------------------

@@ -562,9 +562,11 @@ def case_size_race():
     # command in flight when it changes may use either value). The bench
     # run size_race writes the first height (params word 14) and sends the
     # warm-up round; then, in each later round, it writes the case's height
-    # H while STATUS.idle is 1 and sends the round's commands 0 to a few
-    # cycles after the write starts, and writes the first height again once
-    # the round is idle. Every round has the same number of macroblocks
+    # H while STATUS.idle is 1 and sends the round's commands 0 to 19
+    # cycles after the write starts, one cycle later each round, and writes
+    # the first height again once the round is idle. With the bench's
+    # clocks the write reaches the clk domain about 16 cycles after it
+    # starts, so the last rounds send their commands after that cycle. Every round has the same number of macroblocks
     # (params word 15).
     # The warm-up fills one window per list at origin (0, 0); at 128 x 64
     # that window holds the whole picture, so every later command hits and
@@ -585,7 +587,7 @@ def case_size_race():
     for ref in (0, 1):
         case.macroblock(ref, 0)
         case.single(ref, ref, full, 0, 0, 1, 0, 0)
-    for race in range(6):
+    for race in range(20):
         for ref in (0, 1):
             case.macroblock((2 * race + ref) % 6, 2)
             mvx = quarter_vector(rng, 6, rng.randrange(4))

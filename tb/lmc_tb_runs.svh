@@ -723,8 +723,8 @@
     // height. In each later round the write of the case's height starts
     // right after a STATUS read that shows idle, and the round's commands are
     // released at the falling clk edge after the delay-th rising edge that
-    // follows the rise of cfg_req: delay is the round number minus one, or
-    // +race_delay in every round. Each round must deliver all its beats and
+    // follows the rise of cfg_req: delay is the round number minus one plus
+    // +race_offset (0 if not given), or +race_delay in every round. Each round must deliver all its beats and
     // show STATUS.idle within race_bound cycles of its commands. Once it is
     // idle, the first height is written again. After the last round, every
     // raced beat must match one of the two heights and every raced
@@ -780,6 +780,7 @@
         int          bound;
         int          end_mb;
         bit          fixed_delay;
+        int          offset;
         longint      write_start;
         longint      write_acked;
         longint      released;
@@ -798,6 +799,9 @@
         rounds      = n_mbs / round_mbs;
         mixed       = 0;
         fixed_delay = $value$plusargs("race_delay=%d", delay);
+        if (!$value$plusargs("race_offset=%d", offset)) begin
+            offset = 0;
+        end
         bound       = race_bound(round_mbs);
         load_expect_before();
         power_on();
@@ -825,7 +829,7 @@
 
         for (int round = 1; round < rounds; round++) begin
             if (!fixed_delay) begin
-                delay = round - 1;
+                delay = offset + round - 1;
             end
             end_mb = (round + 1) * round_mbs;
             cfg_read(REG_STATUS, status);

@@ -96,8 +96,9 @@ four-state reset simulation; on both ECO variants (`make eco1-checks`,
 scan and spare rules, and the clock tree comparison against their
 revision (`make eco1-clock`, `make revb_eco1-clock`). Later commits on main
 change documents, the hand-off rules (views of the ECO variants), the
-metal-only method's bad-input checks and the separate bench run
-size_race; none changes a stage that builds a database.
+metal-only method's bad-input checks, the separate bench run size_race
+(20 rounds since section 2.40) and the source side of change request
+CR2; none changes a stage that builds a database.
 
 Release 1.0 is commit 3aba81e (base r11 and revision B r13, both signed
 off with the release bars; no spare cells).
@@ -197,7 +198,13 @@ misses of the project's own; no sign-off check is open):
   on the frozen RTL and stays as a listed miss; the integration notes
   (section 6) ask the top to send no command until the write is
   acknowledged, which passes (runs/runs.rst, section 2.38;
-  signoff/pending, pic-size-race).
+  signoff/pending, pic-size-race). Change request CR2 ("luma_mc change requests CR1 and CR2",
+  section 6) fixes it on the source side only: a PIC_SIZE write waits
+  for STATUS.idle, and ID reads 0x4C4D0102. Its patched copy passes the
+  sign-off command's lock, design and bench checks with size_race in its
+  bench list (`make cr2-bench`), and its bench fails on copies without
+  each part of it (`make cr2-bench-negative`); no layout carries CR2
+  (runs/runs.rst, section 2.40).
 
 RTL freeze is declared again at commit 87a050c (every input pin straight
 into a port register; the reason is r10's worst setup path through the
@@ -230,7 +237,8 @@ Python 3 and rumur (Debian package, for `make model`).
 | `make eco1`, `make revb_eco1` | CR1 by metal only on the base's or revision B's final database (build/luma_mc/eco1, build/luma_mc/revb_eco1); `make eco1_signoff` and `make revb_eco1_signoff` sign them off, `make eco1-checks` and `make eco1-clock` (and the revb_eco1 ones) measure them |
 | `make eco1-src`, `make eco1-synth`, `make eco1-bench`, `make eco1-bench-negative` | the patched copy of the sources for CR1, its synthesis (the equivalence reference), its bench, and the patched bench on copies that lack each part of CR1 (must fail) |
 | `make metal_eco_empty` | the metal-only method with an empty change on the base's final database |
-| `make size-race` | the bench run size_race (PIC_SIZE written while STATUS.idle is 1, commands 0 to 5 cycles after the write starts), built in Verilator outside the sign-off bench list and CI; it fails on the frozen RTL and is a listed miss (`SIZE_RACE_ARGS=+race_delay=80` sends the commands after the write's acknowledge, and passes) |
+| `make size-race` | the bench run size_race (PIC_SIZE written while STATUS.idle is 1, commands 0 to 19 cycles after the write starts, one cycle later each round), built in Verilator outside the sign-off bench list and CI; it fails on the frozen RTL and is a listed miss (`SIZE_RACE_ARGS=+race_delay=80` sends the commands after the write's acknowledge, and passes) |
+| `make cr2-src`, `make cr2-synth`, `make cr2-bench`, `make cr2-bench-negative` | change request CR2 on the source side: the copy with CR1's and CR2's patches, its synthesis, its bench (the eleven runs and size_race), and its bench on copies that lack each part of CR2 or carry a deliberate fault (must fail); no layout |
 | `make metal-eco-negative` | the metal-only method's comparison and held-wiring check on three bad copies of eco1's files (a net left out of the change list, a spare moved one site, a held wire made longer); each must fail for its reason (runs/eco1/metal_eco_negative.txt) |
 | `make signoff_base` | the base's part of `make signoff` |
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
