@@ -55,14 +55,17 @@ RECORD     ?=
 # Both revisions and their ECO variants: the base to GDS, its sign-off and
 # the project's own measures; the metal-only method's empty change and
 # eco1 (CR1 on the base) with its sign-off, checks and clock tree
-# comparison; then revision B on the base's final database, and
-# revb_eco1 on it, the same for each.
+# comparison, and eco2 (CR2 on eco1) the same; then revision B on the
+# base's final database, and revb_eco1 on it and revb_eco2 on that, the
+# same for each.
 # One after the other: each detailed route takes about 27 GB.
 signoff:
 	$(MAKE) --no-print-directory signoff_base
 	$(MAKE) --no-print-directory metal_eco_empty eco1_signoff eco1-checks eco1-clock
+	$(MAKE) --no-print-directory eco2_signoff eco2-checks eco2-clock
 	$(MAKE) --no-print-directory revb_signoff revb-checks
 	$(MAKE) --no-print-directory revb_eco1_signoff revb_eco1-checks revb_eco1-clock
+	$(MAKE) --no-print-directory revb_eco2_signoff revb_eco2-checks revb_eco2-clock
 
 signoff_base: final $(ECO_REPORT)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(RECORD)

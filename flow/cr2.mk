@@ -1,13 +1,14 @@
 # ============================================================================
-# cr2.mk : change request CR2 on a patched source copy (source side only)
+# cr2.mk : change request CR2 on a patched source copy
 # ============================================================================
 # Included by the top Makefile after eco1.mk, whose eco1_copy and
 # eco1_stamp it uses. CR2 follows CR1: cr2-src copies the frozen sources
 # to build/cr2/src and applies the patches of eco/cr1 and then those of
 # eco/cr2, each in the order of its series file. The copy's bench is the
 # project's eleven runs and the size_race run (CR2_RUNS). No layout is
-# built from this copy; eco/README.rst, section 6, says what is done and
-# what is not.
+# made from this copy here; the layouts that carry CR2 (eco2 and revb_eco2)
+# are made by flow/metal_eco.mk, and signoff/luma_mc_eco2.toml and
+# signoff/luma_mc_revb_eco2.toml name this copy.
 
 CR2_DIR       := build/cr2
 CR2_SRC       := $(CR2_DIR)/src
@@ -45,10 +46,11 @@ cr2-synth: $(CR2_DESIGN)
 	test -s $(CR2_SYNTH_V)
 
 # The sign-off command's lock, design and bench checks on the copy, through
-# the eco1 configuration pointed at the copy (-D eco1_src) and named cr2
+# eco2's configuration
+CR2_CONFIG    := signoff/luma_mc_eco2.toml
+
 cr2-bench: $(CR2_DESIGN)
-	$(SIGNOFF) run $(ECO1_CONFIG) -D eco1_src=$(CR2_SRC) -D variant=cr2 -j $(CR2_JOBS) \
-	    --only lock,design,bench --out build/signoff/cr2_bench
+	$(SIGNOFF) run $(CR2_CONFIG) -j $(CR2_JOBS) --only lock,design,bench --out build/signoff/cr2_bench
 
 # ----------------------------------------------------------------------------
 # Negative check of the CR2 bench
@@ -77,7 +79,7 @@ define cr2_negative_rule
 .PHONY: cr2-bench-negative-$(1)
 cr2-bench-negative-$(1):
 	$$(call eco1_copy,$(CR2_NEG_DIR)/$(1),$(CR2_NEG_PATCHES_$(1)),$(CR2_RUNS))
-	SECONDS=0; $(SIGNOFF) run $(ECO1_CONFIG) -D eco1_src=$(CR2_NEG_DIR)/$(1) -D variant=cr2 -j $(CR2_JOBS) \
+	SECONDS=0; $(SIGNOFF) run $(CR2_CONFIG) -D cr2_src=$(CR2_NEG_DIR)/$(1) -j $(CR2_JOBS) \
 	    --only lock,design,bench --out build/signoff/cr2_negative_$(1) > $(CR2_NEG_DIR)/$(1).log 2>&1; \
 	status=$$$$?; echo "elapsed $$$$SECONDS s" >> $(CR2_NEG_DIR)/$(1).log; \
 	cat $(CR2_NEG_DIR)/$(1).log; \

@@ -59,22 +59,26 @@ define metal_eco_attempt
 endef
 
 # ----------------------------------------------------------------------------
-# CR1 by metal only: eco1 on the base, revb_eco1 on revision B
+# Change requests by metal only: CR1 (eco1 on the base, revb_eco1 on
+# revision B) and CR2 after it (eco2 on eco1, revb_eco2 on revb_eco1)
 # ----------------------------------------------------------------------------
 
-# The delta comes from the revision's own netlist (eco/cr1_metal), and
-# flow/cr1_change.tcl maps it onto the nearest free spares.
-CR1_CHANGE_TCL := flow/cr1_change.tcl
-CR1_DELTA_PY   := eco/cr1_metal/find_delta.py eco/cr1_metal/netlist_cone.py
+# The delta comes from the start database's own netlist (eco/cr1_metal,
+# eco/cr2_metal), and flow/spare_change.tcl maps it onto the nearest free
+# spares.
+SPARE_CHANGE_TCL := flow/spare_change.tcl
+DELTA_PY_cr1     := eco/cr1_metal/find_delta.py eco/cr1_metal/netlist_cone.py
+DELTA_PY_cr2     := eco/cr2_metal/find_delta.py $(DELTA_PY_cr1)
 
-# $(call metal_eco_variant,name,start odb): rules for $(FLOW_BUILD)/name,
-# with variables METAL_name_DIR, _ODB, _DEF, _GDS and a target name
+# $(call metal_eco_variant,name,start odb,change,change name): rules for
+# $(FLOW_BUILD)/name, with variables METAL_name_DIR, _ODB, _DEF, _GDS and a
+# target name; change is cr1 or cr2, and change name CR1 or CR2.
 define metal_eco_variant
 METAL_$(1)_DIR   := $(FLOW_BUILD)/$(1)
 METAL_$(1)_ODB   := $(FLOW_BUILD)/$(1)/6_final.odb
 METAL_$(1)_DEF   := $(FLOW_BUILD)/$(1)/6_final.def
 METAL_$(1)_GDS   := $(FLOW_BUILD)/$(1)/6_final.gds
-METAL_$(1)_STAMP := $$(call content_stamp,metal_eco_$(1),$(METAL_ECO_SCRIPTS) $(CR1_CHANGE_TCL) $(CR1_DELTA_PY),$(FLOW_DONT_USE))
+METAL_$(1)_STAMP := $$(call content_stamp,metal_eco_$(1),$(METAL_ECO_SCRIPTS) $(SPARE_CHANGE_TCL) $(DELTA_PY_$(3)),$(FLOW_DONT_USE))
 
 # The routing session's result repeats at a fixed thread count: 8, as the
 # base's ECO stage. A FLOW_THREADS on make's command line overrides it.
@@ -82,8 +86,8 @@ $$(METAL_$(1)_ODB): FLOW_THREADS := 8
 
 $$(METAL_$(1)_ODB): $(2) $$(METAL_$(1)_STAMP)
 	mkdir -p $$(METAL_$(1)_DIR)
-	set -o pipefail; python3 eco/cr1_metal/find_delta.py $(basename $(2)).v $$(METAL_$(1)_DIR)/cr1_delta.tcl 2>&1 | tee $$(METAL_$(1)_DIR)/cr1_delta.log
-	$$(call metal_eco,$(2),$(CR1_CHANGE_TCL),$$(METAL_$(1)_DIR),CR1_DELTA=$$(METAL_$(1)_DIR)/cr1_delta.tcl)
+	set -o pipefail; python3 eco/$(3)_metal/find_delta.py $(basename $(2)).v $$(METAL_$(1)_DIR)/$(3)_delta.tcl 2>&1 | tee $$(METAL_$(1)_DIR)/$(3)_delta.log
+	$$(call metal_eco,$(2),$(SPARE_CHANGE_TCL),$$(METAL_$(1)_DIR),CHANGE_NAME=$(4) CHANGE_DELTA=$$(METAL_$(1)_DIR)/$(3)_delta.tcl)
 
 $$(METAL_$(1)_DEF): $$(METAL_$(1)_ODB)
 
@@ -94,8 +98,10 @@ $$(METAL_$(1)_GDS): $$(METAL_$(1)_DEF) $$(GDS_STAMP)
 $(1): $$(METAL_$(1)_ODB) $$(METAL_$(1)_GDS)
 endef
 
-$(eval $(call metal_eco_variant,eco1,$(ECO_ODB)))
-$(eval $(call metal_eco_variant,revb_eco1,$(REVB_ODB)))
+$(eval $(call metal_eco_variant,eco1,$(ECO_ODB),cr1,CR1))
+$(eval $(call metal_eco_variant,revb_eco1,$(REVB_ODB),cr1,CR1))
+$(eval $(call metal_eco_variant,eco2,$(METAL_eco1_ODB),cr2,CR2))
+$(eval $(call metal_eco_variant,revb_eco2,$(METAL_revb_eco1_ODB),cr2,CR2))
 
 # ----------------------------------------------------------------------------
 # The empty change on the base's final database
@@ -121,12 +127,18 @@ metal_eco_empty: $(METAL_EMPTY_ODB)
 # ----------------------------------------------------------------------------
 
 # RECORD as for the base (Makefile): --record renews runs/signoff.csv.
-.PHONY: eco1_signoff revb_eco1_signoff
+.PHONY: eco1_signoff revb_eco1_signoff eco2_signoff revb_eco2_signoff
 eco1_signoff: eco1 eco1-synth
 	$(SIGNOFF) run signoff/luma_mc_eco1.toml -j $(THREADS) $(RECORD)
 
 revb_eco1_signoff: revb_eco1 eco1-synth
 	$(SIGNOFF) run signoff/luma_mc_revb_eco1.toml -j $(THREADS) $(RECORD)
+
+eco2_signoff: eco2 cr2-synth
+	$(SIGNOFF) run signoff/luma_mc_eco2.toml -j $(THREADS) $(RECORD)
+
+revb_eco2_signoff: revb_eco2 cr2-synth
+	$(SIGNOFF) run signoff/luma_mc_revb_eco2.toml -j $(THREADS) $(RECORD)
 
 # ----------------------------------------------------------------------------
 # Clock tree of each ECO variant against its revision
@@ -164,13 +176,15 @@ endef
 
 $(eval $(call metal_eco_clock,eco1,$(ECO_ODB),luma_mc,func,the base,base))
 $(eval $(call metal_eco_clock,revb_eco1,$(REVB_ODB),luma_mc-revb,func_revb,revision B,revb))
+$(eval $(call metal_eco_clock,eco2,$(METAL_eco1_ODB),luma_mc-eco1,func,eco1,eco1))
+$(eval $(call metal_eco_clock,revb_eco2,$(METAL_revb_eco1_ODB),luma_mc-revb_eco1,func_revb,revb_eco1,revb_eco1))
 
 # ----------------------------------------------------------------------------
 # The project's own checks on the ECO variants
 # ----------------------------------------------------------------------------
 
-# The floorplan, pin, scan and spare rules (the spare gates that CR1 used
-# are counted, not held to their ties), utilization and the cell count of
+# The floorplan, pin, scan and spare rules (the spare gates that CR1 and
+# CR2 used are counted, not held to their ties), utilization and the cell count of
 # the variant's final database, into FLOW_BUILD/variant/checks.
 define metal_eco_checks
 .PHONY: $(1)-checks
@@ -184,6 +198,8 @@ endef
 
 $(eval $(call metal_eco_checks,eco1,base))
 $(eval $(call metal_eco_checks,revb_eco1,revb))
+$(eval $(call metal_eco_checks,eco2,base))
+$(eval $(call metal_eco_checks,revb_eco2,revb))
 
 # ----------------------------------------------------------------------------
 # The method's own checks on bad inputs
