@@ -7,7 +7,8 @@ name     = "luma_mc-$variant"
 design   = "$cr2_src/design.json"
 patience = 4
 
-# eco2 is change request CR2 made by metal only on eco1's final database (CR1 on the base).
+# eco2 is change request CR2 made by metal only on eco1's final
+# database (CR1 on the base).
 # Its RTL, bench, model and documents are the patched copy that make
 # cr2-src writes (eco/cr1 and then eco/cr2 applied to the frozen sources),
 # and its synthesis is that copy's, the reference for equivalence (make

@@ -7,7 +7,8 @@ name     = "luma_mc-$variant"
 design   = "$cr2_src/design.json"
 patience = 4
 
-# revb_eco2 is change request CR2 made by metal only on revb_eco1's final database (CR1 on revision B).
+# revb_eco2 is change request CR2 made by metal only on revb_eco1's final
+# database (CR1 on revision B).
 # Its RTL, bench, model and documents are the patched copy that make
 # cr2-src writes (eco/cr1 and then eco/cr2 applied to the frozen sources),
 # and its synthesis is that copy's, the reference for equivalence (make
@@ -55,6 +56,88 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 14
+
+# Revision B's port budgets (Requirements, Revision B). For each key the
+# first matching entry binds, and the locked limits' fetch_rsp_* and pix_*
+# entries (0.337 ns, mode func) come first: on mode func these entries
+# would not bind (a revision B run with the base budgets in its functional
+# SDC passed the sdc check). They are therefore tied to a mode of their own,
+# func_revb, which reads the same functional SDC as func; a run with the
+# mode named func_revb failed the base budgets (input_delay and
+# output_delay at 0.438 and 0.421 ns) and passed the revision B SDC.
+[[timing.port]]
+name      = "fetch_rsp_*"
+modes     = ["func_revb"]
+input_ns  = [0.0, 0.438]
+output_ns = [0.0, 0.438]
+
+[[timing.port]]
+name      = "pix_*"
+modes     = ["func_revb"]
+output_ns = [0.0, 0.421]
+
+# The rest of the functional mode's entries, repeated for the mode
+# func_revb with the locked limits' values, so that every clock and port of
+# that mode is held as in func.
+[[timing.clock]]
+name           = "clk"
+modes          = ["func_revb"]
+period_ns      = 0.842
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func_revb"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["func_revb"]
+input_ns  = [0.0, 0.295]
+output_ns = [0.0, 0.295]
+
+[[timing.port]]
+name      = "resid_*"
+modes     = ["func_revb"]
+input_ns  = [0.0, 0.295]
+output_ns = [0.0, 0.295]
+
+[[timing.port]]
+name      = "fetch_req_*"
+modes     = ["func_revb"]
+input_ns  = [0.0, 0.379]
+output_ns = [0.0, 0.379]
+
+[[timing.port]]
+name      = "cfg_req"
+modes     = ["func_revb"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "cfg_we"
+modes     = ["func_revb"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "cfg_addr*"
+modes     = ["func_revb"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "cfg_wdata*"
+modes     = ["func_revb"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "cfg_rdata*"
+modes      = ["func_revb"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "cfg_ack"
+modes      = ["func_revb"]
+output_pct = [0.0, 50.0]
 
 [[macro]]
 name  = "fakeram_256x64"
