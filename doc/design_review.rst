@@ -183,7 +183,8 @@ passes in r13 (above).
 The layout runs found the following faults of the implementation against
 the plan. Each row gives the run that showed it, the fix and the check
 that now covers it; the run records (runs/runs.rst, sections 2.16 to
-2.27) give the figures of runs r11 to r13.
+2.27) give the figures of runs r11 to r13, and sections 2.38, 2.40 and
+2.41 those of I15.
 
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result
@@ -249,6 +250,12 @@ I14    One hold buffer placed by the ECO stage made    serious   Hold under 2 ps
        clock wires that no change touched (r14,                  or more, the clock tree never swapped; the
        second ECO run; the cause in the router is                router-reread row of the pending list stays
        the router-reread item of the pending list).              open
+I15    A PIC_SIZE write started while STATUS.idle is   serious   Change request CR2: a PIC_SIZE write takes        bench run size_race (20 delays)  pass on
+       1 lands in the clk domain while a strip is                effect only while STATUS.idle is 1, and its       in the bench of eco2 and         eco2 and
+       generated: the block stops, or a command gets             acknowledge waits for it (lmc_regs); made by      revb_eco2 (r29, r31); make       revb_eco2;
+       beats of both heights (make size-race, found              metal only as eco2 and revb_eco2; the other       cr2-bench-negative; integration  open on the
+       by mutant 111's analysis).                                four revisions keep the frozen RTL and the        notes, section 6                 other four
+                                                                 integration rule
 =====  ==============================================  ========  ================================================  ===============================  ============
 
 5. Review of the plan for release 1.1

@@ -78,8 +78,35 @@ outside the register port, the latency and the port budgets are those
 of the starting revision. The final database, DEF, netlist and GDS of
 an ECO variant are in its own folder (build/luma_mc/eco1,
 build/luma_mc/revb_eco1) and must not be mixed with those of the
-revision it starts from; the hand-off views of section 10 (make views)
-are not yet written for the ECO variants.
+revision it starts from; make views writes the hand-off views of
+section 10 for each ECO variant too.
+
+1.2 ECO revisions with CR2
+--------------------------
+
+Change request CR2 ("luma_mc change requests CR1 and CR2", section 6)
+is made by metal only on each CR1 variant: eco2 on eco1 and revb_eco2 on
+revb_eco1, so each carries CR1 and CR2. CR2 changes the register port
+only:
+
+* ID reads 0x4C4D0102 (revision field 0x02): 0x00 for the base and
+  revision B, 0x01 for eco1 and revb_eco1, 0x02 for eco2 and revb_eco2.
+* A PIC_SIZE write takes effect only in a clk cycle in which STATUS.idle
+  is 1, and cfg_ack waits for that cycle; while the block is busy, the
+  write and its acknowledge wait. Commands may be sent while the write
+  is in flight: each uses one picture size for all its beats, and those
+  sent after the acknowledge use the new size. The rule of section 6
+  (no command between a PIC_SIZE write's request and its acknowledge)
+  is therefore not needed on eco2 and revb_eco2, and still holds on the
+  other four.
+
+Everything else stays as in the CR1 variant that each starts from: no
+cell is added, removed, moved or resized, and the clock tree, ports,
+pins and outline are those of that variant. 14 nets carry new wires on
+each (runs/eco2/metal_eco_report.txt, runs/revb_eco2/metal_eco_report.txt),
+and four more spare gates are used (runs/eco2/spares_used.txt,
+runs/revb_eco2/spares_used.txt). The databases are in build/luma_mc/eco2
+and build/luma_mc/revb_eco2.
 
 2. Pins
 =======
@@ -330,8 +357,9 @@ a strip is generated can stop the block (runs/runs.rst, section 2.38).
 Change request CR2 ("luma_mc change requests CR1 and CR2", section 6)
 makes the block apply a PIC_SIZE write only while STATUS.idle is 1 and
 hold its acknowledge until then, and sets the ID's revision field to
-0x02. It exists on the source side only: no revision of this release
-carries it, and the rule above holds for all four.
+0x02. The variants eco2 and revb_eco2 carry it (section 1.2), and the
+rule above is not needed there; it holds for the base, revision B, eco1
+and revb_eco1.
 
 7. Scan
 =======
@@ -409,23 +437,26 @@ because the kit has no layout for them.
 10. Hand-off views
 ==================
 
-``make views`` builds the views of both revisions and both ECO variants
-(``make views_base``, ``views_revb``, ``views_eco1`` or
-``views_revb_eco1`` one of them), and ``make handoff`` adds revision B's
-touched-instance list and clock tree comparison, as flow/handoff.mk
-defines them, from build/luma_mc/eco/6_final.odb (base),
-build/luma_mc/revb/6_final.odb (revision B), build/luma_mc/eco1/6_final.odb
-and build/luma_mc/revb_eco1/6_final.odb. They are written to
+``make views`` builds the views of both revisions and the four ECO
+variants (``make views_base``, ``views_revb``, ``views_eco1``,
+``views_revb_eco1``, ``views_eco2`` or ``views_revb_eco2`` one of them),
+and ``make handoff`` adds revision B's touched-instance list and clock
+tree comparison, as flow/handoff.mk defines them, from
+build/luma_mc/eco/6_final.odb (base), build/luma_mc/revb/6_final.odb
+(revision B) and the final database in each ECO variant's folder
+(build/luma_mc/eco1 and so on). They are written to
 build/luma_mc/views/<name>/, with checks and logs in check/ and log/
 below it. scripts/handoff_views.py checks each view against the
 database's ports and nets, and a view that fails its check is deleted;
 an ECO variant's constraints are checked against its revision's port
 budgets. The views are built, not committed; those of release 1.1's
-databases (r19, r21, r23 and r24) passed their checks, and ``make
+databases (r19, r21, r23 and r24) and of eco2 and revb_eco2 (r29 and
+r31) passed their checks, and ``make
 views-summary`` keeps the last line of each check, with each database's
 checksum, in runs/excerpts/views.txt. ``make excerpts`` writes short
 timing and IR excerpts of each sign-off run, with an IR drop map per
-supply, to runs/excerpts/base, revb, eco1 and revb_eco1. The following
+supply, to runs/excerpts/base, revb, eco1, revb_eco1, eco2 and
+revb_eco2. The following
 table lists the files of each folder.
 
 ========================  ==================================================

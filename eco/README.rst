@@ -150,8 +150,8 @@ The target passes only if each run ends in SIGNOFF FAIL and its regs run
 prints the bench's own failure line for that check. The results are
 recorded in runs/eco1/bench_negative.rst.
 
-6. Change request CR2 (source side)
-===================================
+6. Change request CR2
+=====================
 
 6.1 The change
 --------------
@@ -236,8 +236,7 @@ cr2-src                build/cr2/src: the sources copied, the series of
                        written with the size_race run added
 cr2-synth              build/cr2/synth/1_synth.v: the flow's synthesis stage
                        on the copy
-cr2-bench              signoff run signoff/luma_mc_eco1.toml -D
-                       eco1_src=build/cr2/src -D variant=cr2 --only
+cr2-bench              signoff run signoff/luma_mc_eco2.toml --only
                        lock,design,bench, out build/signoff/cr2_bench
 cr2-bench-negative     the copy's bench on three faulty copies (6.4)
 =====================  =======================================================
@@ -275,16 +274,52 @@ The target passes only if each run ends in SIGNOFF FAIL and the named
 run prints the bench's own failure line. The results are recorded in
 runs/runs.rst, section 2.40.
 
-6.5 What is not done
---------------------
+6.5 CR2 by metal only
+---------------------
 
-CR2 exists on the source side only. No layout carries it: there is no
-delta on a final netlist, no spare mapping, no metal-only routing, no
-equivalence check against the copy's synthesis and no sign-off run.
-Every built revision (base, revision B, eco1, revb_eco1) keeps the
+The layouts that carry CR2 are eco2, made on eco1's final database, and
+revb_eco2, made on revb_eco1's (make eco2, make revb_eco2, through the
+same metal-only method as CR1's, flow/metal_eco.mk). Each starts from a
+database that carries CR1, so each has both changes, as the copy does.
+
+eco/cr2_metal/find_delta.py reads the start database's netlist and
+finds by random simulation, with netlist_cone.py of eco/cr1_metal:
+
+* the PIC_SIZE write term (access, port_we and port_addr == PIC_SIZE):
+  the synthesized netlist has one tree for it and another for its
+  complement, each the load select of some of the 25 size registers;
+* the complement of STATUS.idle, which is the QN output of the idle
+  register (no net carries idle itself);
+* core_ack's next state (its D input), and CR1's two ID gates in front
+  of core_rdata[0].
+
+The delta then
+* moves the driver of each write tree to a new net, and drives the
+  write term from a NOR2 of the complement's new net and not-idle, and
+  its complement from an INV of it, so that both trees carry write and
+  idle;
+* moves core_ack's D input to an AOI22 that gives D and not (write and
+  not idle), with an INV of the old D net;
+* moves CR1's two ID gates from bit 0 to bit 1 (their INV's input to bit
+  1's next-state net, bit 1's D input to their output), and bit 0's D
+  input back to its first next-state net, so that ID reads 0x4C4D0102.
+
+That is four spare gates (NOR2, INV, INV, AOI22) and three moved pins of
+CR1's gates. The script checks the patched cones against CR2's
+next-state functions of the 25 size registers, core_ack and core_rdata
+bits 0 and 1, and every other register in the fan-out of a changed net
+against its old function, and stops on a mismatch. CR2_DELTA_FAULT=ack_free
+leaves core_ack as it was, and the check then fails on u_regs.core_ack
+(seen once). flow/spare_change.tcl, the mapper that CR1 used, now takes
+the change's name and delta (CHANGE_NAME, CHANGE_DELTA); eco1 and
+revb_eco1 made again with it have the same databases, byte for byte, as
+before. The sign-off configurations luma_mc_eco2.toml and
+luma_mc_revb_eco2.toml freeze the start database's placement, base
+layers, clock tree, ports, pins and outline, hold cells added, removed,
+moved and resized at zero and bound the rerouted nets to the delta's and
+the used groups' tie nets, and compare the layout with the copy's
+synthesis (equivalence) and RTL.
+
+Every revision without CR2 (base, revision B, eco1, revb_eco1) keeps the
 frozen behaviour, and the integration rule for PIC_SIZE writes stays in
-force for them. From the RTL, the gate-level change is expected to be
-small: the size registers' load enable and core_ack's next state each
-gain one term in idle, and the ID's bits 0 and 1 change on the read
-path. That estimate is not a measured count.
-
+force for them.

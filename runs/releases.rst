@@ -30,3 +30,11 @@ release  commit     release runs                        holds                   
                     30 passed                           r19, r23, r21 and r24 (runs/runs.rst,
                                                         sections 2.35 to 2.37)
 =======  =========  ==================================  ======================================  ==========================================
+
+After release 1.1, change request CR2 was made by metal only on its two
+CR1 variants: eco2 on eco1 (r29) and revb_eco2 on revb_eco1 (r31), each
+from release 1.1's database made again byte for byte (runs/runs.rst,
+section 2.41). Both passed their record runs and release runs (eco2's
+release run at 61b79b1: SIGNOFF PASS, 30 passed; revb_eco2's:
+at 6dd648b, SIGNOFF PASS, 30 passed). They are not a release: no whole make signoff has
+run at one commit that holds them.

@@ -15,7 +15,11 @@ north end of the west edge), absorbed as an ECO on the routed base.
 Release 1.1 adds 70 groups of spare gates to the layout (770 cells, 1.1%
 of the cells) and change request CR1 made by metal only: the variant
 eco1 on the base and revb_eco1 on revision B (ID 0x4C4D0101; a write to
-STATUS with bit 0 set also clears ERR_COUNT).
+STATUS with bit 0 set also clears ERR_COUNT). Change request CR2, made
+by metal only on each CR1 variant after release 1.1, gives eco2 and
+revb_eco2 (ID 0x4C4D0102; a PIC_SIZE write waits for STATUS.idle, which
+mends the PIC_SIZE race of the other four); see "Change request CR2"
+below.
 
 ![routed luma_mc base revision, run r19](runs/layout_routed.png)
 
@@ -97,11 +101,43 @@ scan and spare rules, and the clock tree comparison against their
 revision (`make eco1-clock`, `make revb_eco1-clock`). Later commits on main
 change documents, the hand-off rules (views of the ECO variants), the
 metal-only method's bad-input checks, the separate bench run size_race
-(20 rounds since section 2.40) and the source side of change request
-CR2; none changes a stage that builds a database.
+(20 rounds since section 2.40) and change request CR2. CR2 adds the
+stages of eco2 and revb_eco2; the spare mapper of the metal-only method
+became flow/spare_change.tcl (from flow/cr1_change.tcl), and eco1 and
+revb_eco1 made again with it have the same databases as r23 and r24
+(section 2.41). No stage of the base or revision B changed.
 
 Release 1.0 is commit 3aba81e (base r11 and revision B r13, both signed
 off with the release bars; no spare cells).
+
+## Change request CR2 (eco2 and revb_eco2)
+
+CR2 mends the PIC_SIZE race of the frozen RTL: a PIC_SIZE write takes
+effect only in a clk cycle in which STATUS.idle is 1, and its acknowledge
+waits for it; ID reads 0x4C4D0102. It is a patch to the sources after
+CR1's (eco/cr2, "luma_mc change requests CR1 and CR2", section 6), and
+is made by metal only on eco1 (giving eco2) and on revb_eco1 (giving
+revb_eco2): eco/cr2_metal/find_delta.py finds the delta by function on
+the start netlist and checks it by random simulation, and
+flow/spare_change.tcl maps it onto the nearest free spares. The figures
+below are from the sign-off command's record runs r29 (eco2, commit
+ecb4a67) and r31 (revb_eco2, commit 54e340b; its first run, r30, failed
+sdc on a configuration that had left out revision B's func_revb
+entries) (runs/runs.rst, section 2.41).
+
+| target | required | eco2, run r29 | revb_eco2, run r31 |
+|---|---|---|---|
+| change | no cell added, removed, moved or resized; only the changed nets routed | 0 cells changed of 568,026; 14 nets routed (11 of the delta, 3 tie nets), 67,874 nets with the same wiring | 0 cells changed of 567,767; 14 nets routed, 67,911 nets with the same wiring |
+| spare gates | -- | 4 more (NOR2, INV, INV, AOI22 in spare_g55, g66 and g67) and CR1's two ID gates moved from bit 0 to bit 1; 10 of 770 used | as eco2, in the same groups |
+| clock tree | frozen | every clock cell and sink as in eco1; largest arrival change +0.10 ps (runs/eco2/clock_tree_compare.txt) | every clock cell and sink as in revb_eco1; largest arrival change -0.17 ps (runs/revb_eco2/clock_tree_compare.txt) |
+| bench | SIGNOFF bench | 16 of 16 items: the eleven runs and size_race, whose 20 rounds send commands 0 to 19 cycles after the write | as eco2 (same copy) |
+| setup SS, hold FF | >= 0 | +15.1 ps, +2.3 ps | +18.3 ps, +2.3 ps |
+| utilization, IR, power | 52%, <= 3%, -- | 52.36%, 2.38%, 125.9 mW | 52.39%, 2.38%, 125.9 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen against eco1 with base_layers and clock_tree, equiv to the CR2 copy's synthesis, goals: 0 cells changed, 14 nets rerouted); release run SIGNOFF PASS, 30 passed (record compared) | SIGNOFF PASS, 29 passed (frozen against revb_eco1, equiv to the CR2 copy's synthesis, goals: 0 cells changed, 14 nets rerouted); release run SIGNOFF PASS, 30 passed (record compared) |
+
+These two are not a release: no whole `make signoff` has run at one
+commit with them (it would take about four hours), and their start
+databases are release 1.1's (r23 and r24, made again byte for byte).
 
 ## What is closed and what is open
 
@@ -133,11 +169,12 @@ Closed:
   runs/revb, and its sign-off; its port budget entries shown to bind
   (a revision B configuration with the base's 337 ps fails them,
   runs/excerpts/revb_budget_337.txt);
-- the hand-off views of both revisions and both ECO variants (`make
+- the hand-off views of both revisions and the four ECO variants (`make
   views`, each view checked; the checks' lines of release 1.1's
-  databases r19, r21, r23 and r24 in runs/excerpts/views.txt), and
-  timing and IR excerpts with IR maps of the same four sign-off runs
-  under runs/excerpts/base, revb, eco1 and revb_eco1;
+  databases r19, r21, r23 and r24 and of r29 and r31 in
+  runs/excerpts/views.txt), and timing and IR excerpts with IR maps of
+  the same six sign-off runs under runs/excerpts/base, revb, eco1,
+  revb_eco1, eco2 and revb_eco2;
 - release 1.1 (runs/runs.rst, sections 2.29 to 2.36): spare cells in
   both revisions (70 groups, placed by query after global placement,
   dont_touch, check-floorplan's spare rules, seen to fail on a bad
@@ -145,7 +182,8 @@ Closed:
   eco1-src`, its bench passing and failing on the base RTL for each part
   of the change, runs/eco1/bench_negative.rst); CR1's delta found by
   function on each revision's final netlist and mapped onto the nearest
-  spares (eco/cr1_metal, flow/cr1_change.tcl); the metal-only method
+  spares (eco/cr1_metal, then flow/cr1_change.tcl, now
+  flow/spare_change.tcl); the metal-only method
   (flow/metal_eco*), which routes only the changed nets with every other
   net held, checks the spliced wiring with the router's checker and
   routes again around what it finds, with its empty change; eco1 and
@@ -154,7 +192,12 @@ Closed:
   list of spare cells used, the changed nets and their layers and the
   clock tree comparison under runs/eco1 and runs/revb_eco1; revision B's
   hold step by threshold flavour on its routed database
-  (flow/revb_hold.tcl).
+  (flow/revb_hold.tcl);
+- change request CR2 (runs/runs.rst, sections 2.40 and 2.41): the patch
+  after CR1's with its copy, bench (size_race added) and bench negative
+  check (`make cr2-bench`, `make cr2-bench-negative`), its delta found
+  and checked on each CR1 variant's netlist (eco/cr2_metal), and eco2
+  and revb_eco2 signed off by the same rules as the CR1 variants.
 
 Open, each a row of signoff/pending with its figure and cause (listed
 misses of the project's own; no sign-off check is open):
@@ -198,13 +241,9 @@ misses of the project's own; no sign-off check is open):
   on the frozen RTL and stays as a listed miss; the integration notes
   (section 6) ask the top to send no command until the write is
   acknowledged, which passes (runs/runs.rst, section 2.38;
-  signoff/pending, pic-size-race). Change request CR2 ("luma_mc change requests CR1 and CR2",
-  section 6) fixes it on the source side only: a PIC_SIZE write waits
-  for STATUS.idle, and ID reads 0x4C4D0102. Its patched copy passes the
-  sign-off command's lock, design and bench checks with size_race in its
-  bench list (`make cr2-bench`), and its bench fails on copies without
-  each part of it (`make cr2-bench-negative`); no layout carries CR2
-  (runs/runs.rst, section 2.40).
+  signoff/pending, pic-size-race). Change request CR2 mends it in eco2
+  and revb_eco2 only (section "Change request CR2" above); the base,
+  revision B, eco1 and revb_eco1 keep it.
 
 RTL freeze is declared again at commit 87a050c (every input pin straight
 into a port register; the reason is r10's worst setup path through the
@@ -233,17 +272,18 @@ Python 3 and rumur (Debian package, for `make model`).
 | `make project-checks` | the project's own checks on the final database (build/luma_mc/eco/report/checks) |
 | `make resid-trial` | revision B's residual pins on the base at global route (build/luma_mc/trial) |
 | `make mutant-proofs` | port-equivalence proofs of the surviving mutants that are equal (`make mutant-proofs-open` for the undecided one) |
-| `make signoff` | both revisions and both ECO variants: every base stage to GDS, the base's sign-off run and `make project-checks`; the metal-only method's empty change, eco1, its sign-off run, checks and clock tree comparison; revision B's stage, its sign-off run and `make revb-checks`; revb_eco1 the same (`RECORD=--record` renews runs/signoff.csv for each; `RECORD=--release` applies the release bars) |
+| `make signoff` | both revisions and the four ECO variants: every base stage to GDS, the base's sign-off run and `make project-checks`; the metal-only method's empty change, eco1, its sign-off run, checks and clock tree comparison, then eco2 the same; revision B's stage, its sign-off run and `make revb-checks`; revb_eco1 and revb_eco2 the same (`RECORD=--record` renews runs/signoff.csv for each; `RECORD=--release` applies the release bars) |
 | `make eco1`, `make revb_eco1` | CR1 by metal only on the base's or revision B's final database (build/luma_mc/eco1, build/luma_mc/revb_eco1); `make eco1_signoff` and `make revb_eco1_signoff` sign them off, `make eco1-checks` and `make eco1-clock` (and the revb_eco1 ones) measure them |
 | `make eco1-src`, `make eco1-synth`, `make eco1-bench`, `make eco1-bench-negative` | the patched copy of the sources for CR1, its synthesis (the equivalence reference), its bench, and the patched bench on copies that lack each part of CR1 (must fail) |
 | `make metal_eco_empty` | the metal-only method with an empty change on the base's final database |
 | `make size-race` | the bench run size_race (PIC_SIZE written while STATUS.idle is 1, commands 0 to 19 cycles after the write starts, one cycle later each round), built in Verilator outside the sign-off bench list and CI; it fails on the frozen RTL and is a listed miss (`SIZE_RACE_ARGS=+race_delay=80` sends the commands after the write's acknowledge, and passes) |
-| `make cr2-src`, `make cr2-synth`, `make cr2-bench`, `make cr2-bench-negative` | change request CR2 on the source side: the copy with CR1's and CR2's patches, its synthesis, its bench (the eleven runs and size_race), and its bench on copies that lack each part of CR2 or carry a deliberate fault (must fail); no layout |
+| `make cr2-src`, `make cr2-synth`, `make cr2-bench`, `make cr2-bench-negative` | change request CR2 on the source side: the copy with CR1's and CR2's patches, its synthesis (the equivalence reference of eco2 and revb_eco2), its bench (the eleven runs and size_race), and its bench on copies that lack each part of CR2 or carry a deliberate fault (must fail) |
+| `make eco2`, `make revb_eco2` | CR2 by metal only on eco1's or revb_eco1's final database (build/luma_mc/eco2, build/luma_mc/revb_eco2); `make eco2_signoff`, `make eco2-checks` and `make eco2-clock` (and the revb_eco2 ones) sign them off and measure them |
 | `make metal-eco-negative` | the metal-only method's comparison and held-wiring check on three bad copies of eco1's files (a net left out of the change list, a spare moved one site, a held wire made longer); each must fail for its reason (runs/eco1/metal_eco_negative.txt) |
 | `make signoff_base` | the base's part of `make signoff` |
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
 | `make revb-checks` | the project's own checks on revision B's final database (build/luma_mc/revb/report/checks) |
-| `make views`, `make handoff` | hand-off views of both revisions and both ECO variants in build/luma_mc/views/base, revb, eco1 and revb_eco1: GDS, LEF with the M9 supply pins, Liberty at SS, TT and FF (each corner in a session of its own, from constraints without input drivers), Verilog netlist, SPEF for each corner, SDC for each mode, each checked against its database; `handoff` adds revision B's touched list and clock tree comparison under runs/revb |
+| `make views`, `make handoff` | hand-off views of both revisions and the four ECO variants in build/luma_mc/views/base, revb, eco1, revb_eco1, eco2 and revb_eco2: GDS, LEF with the M9 supply pins, Liberty at SS, TT and FF (each corner in a session of its own, from constraints without input drivers), Verilog netlist, SPEF for each corner, SDC for each mode, each checked against its database; `handoff` adds revision B's touched list and clock tree comparison under runs/revb |
 | `make views-summary` | the last line of each view's check, with the database's checksum, in runs/excerpts/views.txt |
 | `make excerpts` | short timing and IR excerpts of each sign-off run, with an IR map per supply, under runs/excerpts/base, revb, eco1 and revb_eco1 (EXCERPT_SIGNOFF_base and the like name the run folders) |
 | `make ci` | what CI runs (.ci/run) |
