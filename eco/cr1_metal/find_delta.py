@@ -86,26 +86,18 @@ def batches(cone, netlist):
         yield value
 
 
-def find_terms(netlist, cone, roots):
-    """Nets of the cones of roots equal to a reference term or its complement."""
-    terms = Terms(cone)
+def match_terms(netlist, cone, roots, terms, wanted):
+    """Nets of the cones of roots equal to a reference term or its
+    complement in every batch of patterns. terms computes the reference
+    values of a batch; wanted(terms) gives them by name."""
     nets = sorted(cone.cone_nets(roots))
     matches = {}
     first = True
     for _ in batches(cone, netlist):
         terms.compute()
-        wanted = {
-            "err_clear": terms.err_clear,
-            "access": terms.access,
-            "access_id": terms.access & terms.eq(ADDR_ID),
-            "id_decode": terms.eq(ADDR_ID),
-            "write_err_count": terms.write_err_count,
-            "hold_enable": terms.rst & ~terms.write_err_count & cone.mask,
-            "err_event": terms.err_event,
-        }
         for net in nets:
             value = cone.value(net)
-            for name, target in wanted.items():
+            for name, target in wanted(terms).items():
                 for polarity, t in (("", target), ("~", ~target & cone.mask)):
                     key = (name, polarity, net)
                     ok = value == t
@@ -119,6 +111,21 @@ def find_terms(netlist, cone, roots):
     for name, polarity, net in matches:
         found.setdefault(name, []).append((polarity, net, len(netlist.loads[net])))
     return found
+
+
+def find_terms(netlist, cone, roots):
+    """Nets of the cones of roots equal to one of CR1's terms or its complement."""
+    def wanted(terms):
+        return {
+            "err_clear": terms.err_clear,
+            "access": terms.access,
+            "access_id": terms.access & terms.eq(ADDR_ID),
+            "id_decode": terms.eq(ADDR_ID),
+            "write_err_count": terms.write_err_count,
+            "hold_enable": terms.rst & ~terms.write_err_count & cone.mask,
+            "err_event": terms.err_event,
+        }
+    return match_terms(netlist, cone, roots, Terms(cone), wanted)
 
 
 MASTERS = {

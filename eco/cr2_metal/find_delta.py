@@ -70,33 +70,10 @@ class Terms(cr1.Terms):
 
 
 def find_terms(netlist, cone, roots):
-    """Nets of the cones of roots equal to a reference term or its complement."""
-    terms = Terms(cone)
-    nets = sorted(cone.cone_nets(roots))
-    matches = {}
-    first = True
-    for _ in cr1.batches(cone, netlist):
-        terms.compute()
-        wanted = {
-            "write_pic": terms.write_pic,
-            "idle": terms.idle,
-        }
-        for net in nets:
-            value = cone.value(net)
-            for name, target in wanted.items():
-                for polarity, t in (("", target), ("~", ~target & cone.mask)):
-                    key = (name, polarity, net)
-                    ok = value == t
-                    if first:
-                        if ok:
-                            matches[key] = True
-                    elif key in matches and not ok:
-                        del matches[key]
-        first = False
-    found = {}
-    for name, polarity, net in matches:
-        found.setdefault(name, []).append((polarity, net, len(netlist.loads[net])))
-    return found
+    """Nets of the cones of roots equal to one of CR2's terms or its complement."""
+    def wanted(terms):
+        return {"write_pic": terms.write_pic, "idle": terms.idle}
+    return cr1.match_terms(netlist, cone, roots, Terms(cone), wanted)
 
 
 def driver_of(netlist, net, kind):
