@@ -298,6 +298,22 @@ def check_delta(netlist, patched, functions, registers):
 check_delta.counts = [0, 0]
 
 
+def write_delta(path, change, generator, netlist_path, delta):
+    """The delta as the Tcl list <change>_delta for flow/spare_change.tcl."""
+    with open(path, "w") as out:
+        out.write(f"# {change} delta, written by {generator} from {netlist_path}\n")
+        out.write("# Do not edit: run the generator again.\n")
+        out.write(f"set {change.lower()}_delta {{\n")
+        for op in delta:
+            if op[0] == "gate":
+                _, name, kind, inputs, out_pin, out_net = op
+                pins = " ".join(f"{p} {{{n}}}" for p, n in inputs.items())
+                out.write(f"    {{gate {name} {MASTERS[kind]} {{{pins}}} {out_pin} {{{out_net}}}}}\n")
+            else:
+                out.write(f"    {{{op[0]} {{{op[1]}}} {op[2]} {{{op[3]}}}}}\n")
+        out.write("}\n")
+
+
 def main():
     if len(sys.argv) < 3:
         raise SystemExit(__doc__)
@@ -337,18 +353,7 @@ def main():
         sys.exit(1)
     print("check: pass on every register in the fan-out")
 
-    with open(sys.argv[2], "w") as out:
-        out.write("# CR1 delta, written by eco/cr1_metal/find_delta.py from " + sys.argv[1] + "\n")
-        out.write("# Do not edit: run the generator again.\n")
-        out.write("set cr1_delta {\n")
-        for op in delta:
-            if op[0] == "gate":
-                _, name, kind, inputs, out_pin, out_net = op
-                pins = " ".join(f"{p} {{{n}}}" for p, n in inputs.items())
-                out.write(f"    {{gate {name} {MASTERS[kind]} {{{pins}}} {out_pin} {{{out_net}}}}}\n")
-            else:
-                out.write(f"    {{{op[0]} {{{op[1]}}} {op[2]} {{{op[3]}}}}}\n")
-        out.write("}\n")
+    write_delta(sys.argv[2], "CR1", "eco/cr1_metal/find_delta.py", sys.argv[1], delta)
     print("wrote " + sys.argv[2])
 
 

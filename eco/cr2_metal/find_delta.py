@@ -217,18 +217,7 @@ def main():
         sys.exit(1)
     print("check: pass on every register checked")
 
-    with open(sys.argv[2], "w") as out:
-        out.write("# CR2 delta, written by eco/cr2_metal/find_delta.py from " + sys.argv[1] + "\n")
-        out.write("# Do not edit: run the generator again.\n")
-        out.write("set cr2_delta {\n")
-        for op in delta:
-            if op[0] == "gate":
-                _, name, kind, inputs, out_pin, out_net = op
-                pins = " ".join(f"{p} {{{n}}}" for p, n in inputs.items())
-                out.write(f"    {{gate {name} {cr1.MASTERS[kind]} {{{pins}}} {out_pin} {{{out_net}}}}}\n")
-            else:
-                out.write(f"    {{{op[0]} {{{op[1]}}} {op[2]} {{{op[3]}}}}}\n")
-        out.write("}\n")
+    cr1.write_delta(sys.argv[2], "CR2", "eco/cr2_metal/find_delta.py", sys.argv[1], delta)
     print("wrote " + sys.argv[2])
 
 
