@@ -252,23 +252,40 @@ writes.
 =======  ==========  ====  ==============  =====================================
 addr     name        type  reset           fields
 =======  ==========  ====  ==============  =====================================
-0x00     ID          RO    0x4C4D0100      block identifier
+0x00     ID          RO    0x4C4D0102      block identifier; [7:0] revision
+                                           (0x02: change requests CR1 and
+                                           CR2)
 0x01     PIC_SIZE    RW    0x08700F00      [12:0] width W (even), [28:16]
                                            height H; reset 3840 x 2160
 0x02     STATUS      mix   0               [0] err (write 1 to clear, which
-                                           also clears the code), [7:4] code of
-                                           the first error since the clear,
-                                           [8] idle (RO), [9] fill busy (RO)
-0x03     ERR_COUNT   RC    0               error events; any write clears
+                                           also clears the code and
+                                           ERR_COUNT), [7:4] code of the first
+                                           error since the clear, [8] idle
+                                           (RO), [9] fill busy (RO)
+0x03     ERR_COUNT   RC    0               error events; any write clears, and
+                                           so does a STATUS write with bit 0
+                                           set
 0x04     BEAT_COUNT  RC    0               output beats; any write clears
 0x05     FILL_COUNT  RC    0               completed fills; any write clears
 0x06     SCRATCH     RW    0               free for the master
 =======  ==========  ====  ==============  =====================================
 
+The ID's low byte is the revision. It reads 0x02 on the revisions
+with change requests CR1 and CR2, 0x01 on those with CR1 alone (eco1 on
+the base, revb_eco1 on revision B), and 0x00 on the base and revision
+B. On the base and revision B a STATUS write leaves ERR_COUNT as it is.
+Before CR2, a PIC_SIZE write takes effect as soon as it reaches the clk
+domain, so the master must write PIC_SIZE only while STATUS.idle is 1
+and send no command until the write is acknowledged.
+
 The counters are 32 bits wide and wrap. Bit 0 of PIC_SIZE is not
 stored and reads 0. STATUS.idle is 1 when no command, strip, fill or
-residual discard is pending and the last row has left the pipeline. PIC_SIZE must be written only while STATUS.idle is 1; a
-command in flight when it changes may use either value.
+residual discard is pending and the last row has left the pipeline. A
+PIC_SIZE write takes effect in a clk cycle in which STATUS.idle is 1,
+and is acknowledged after that cycle; while the block is busy, the
+write and its acknowledge wait. A command sent before the write is
+acknowledged uses the old or the new size, one of them for all its
+beats; a command sent after the acknowledge uses the new size.
 
 6.3 Requests that meet
 ----------------------
@@ -276,8 +293,8 @@ command in flight when it changes may use either value.
 =========================================  ======================================
 requests                                   outcome
 =========================================  ======================================
-STATUS.err clear and a new error, one      err stays 1, code is the new error's
-cycle
+STATUS.err clear and a new error, one      err stays 1, code is the new error's;
+cycle                                      ERR_COUNT reads 1
 counter clear and increment, one cycle     the counter reads 1
 fill and a prologue read on one half       cannot meet: a reserved half is
                                            never filled
@@ -286,6 +303,9 @@ new-picture command and a fill in flight   the fill completes into its half,
                                            whose tag is no longer valid
 command and rst_n                          the command is lost; cmd_ready is
                                            low while rst_n is low
+PIC_SIZE write and a command in flight     the write waits for STATUS.idle;
+                                           the command uses one size for all
+                                           its beats
 =========================================  ======================================
 
 7. Resets

@@ -35,7 +35,7 @@ module lmc_regs (
     localparam [7:0] ADDR_FILL_COUNT = 8'h05;
     localparam [7:0] ADDR_SCRATCH    = 8'h06;
 
-    localparam [31:0] BLOCK_ID       = 32'h4C4D0100;
+    localparam [31:0] BLOCK_ID       = 32'h4C4D0103;
     localparam [11:0] RESET_WIDTH    = 12'd1920;
     localparam [12:0] RESET_HEIGHT   = 13'd2160;
 
@@ -159,11 +159,19 @@ module lmc_regs (
     wire access = core_request_seen & ~core_ack & rst_n;
     wire write  = access & port_we;
 
+    // A PIC_SIZE write waits, unacknowledged, for a cycle in which idle
+    // (STATUS.idle) is 1 (interface, section 6.2). The sequencer then held
+    // no command in the cycle before; a command taken from the queue from
+    // this cycle on reads the picture limits in its check step's clamp, at
+    // least four cycles later, when they hold the new size (lmc_seq
+    // registers them one cycle after this file).
+    wire size_wait = port_we & (port_addr == ADDR_PIC_SIZE) & ~idle;
+
     always @(posedge clk) begin
-        core_ack <= core_request_seen & (core_ack | rst_n);
+        core_ack <= core_request_seen & (core_ack | (rst_n & ~size_wait));
     end
 
-    wire write_pic_size    = write & (port_addr == ADDR_PIC_SIZE);
+    wire write_pic_size    = write & (port_addr == ADDR_PIC_SIZE) & idle;
     wire write_status      = write & (port_addr == ADDR_STATUS);
     wire write_err_count   = write & (port_addr == ADDR_ERR_COUNT);
     wire write_beat_count  = write & (port_addr == ADDR_BEAT_COUNT);
@@ -225,6 +233,7 @@ module lmc_regs (
 
     // Counters
     // A clear and an increment in one cycle leave the counter at 1.
+    // The STATUS error clear clears ERR_COUNT too.
     reg [31:0] err_count;
     reg [31:0] beat_count;
     reg [31:0] fill_count;
@@ -235,7 +244,7 @@ module lmc_regs (
             beat_count <= 32'd0;
             fill_count <= 32'd0;
         end else begin
-            if (write_err_count) begin
+            if (write_err_count | err_clear) begin
                 err_count <= {31'd0, err_event};
             end else if (err_event) begin
                 err_count <= err_count + 32'd1;

@@ -491,6 +491,7 @@ module lmc_seq_check (
         if (push_discard) begin
             iq_discard <= 1'b1;
             iq_count   <= remainder;
+            iq_mode    <= ROLE_SINGLE;
         end
         else if (decide_go) begin
             iq_discard <= 1'b0;

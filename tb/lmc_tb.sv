@@ -16,7 +16,7 @@ module lmc_tb;
     localparam int RESID_MAX     = 65536;
     localparam int EXPECT_MAX    = 65536;
     localparam int MB_MAX        = 1024;
-    localparam int INJECT_MAX    = 16;
+    localparam int INJECT_MAX    = 32;
     localparam int FILL_PLAN_MAX = 256;
 
     // Register map
@@ -28,7 +28,7 @@ module lmc_tb;
     localparam logic [7:0] REG_FILL_COUNT = 8'h05;
     localparam logic [7:0] REG_SCRATCH    = 8'h06;
 
-    localparam logic [31:0] ID_VALUE       = 32'h4C4D_0100;
+    localparam logic [31:0] ID_VALUE       = 32'h4C4D_0103;
     localparam logic [31:0] PIC_SIZE_RESET = 32'h0870_0F00;
 
     localparam int STATUS_ERR       = 0;
