@@ -73,7 +73,8 @@
       "+test=resid",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=size_race"
     ]
   },
   "spec": "doc/plan.rst",

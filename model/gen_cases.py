@@ -596,6 +596,38 @@ def case_size_race():
     return case
 
 
+def case_discard():
+    # Macroblocks without partitions, whose residual beats are discarded
+    # (interface, section 2.3). Part A, right after power-up: three headers
+    # with no partition, so the first two macroblocks are discarded and the
+    # third is left open. Parts B and C: a new-picture command, a header and
+    # a 16x16 pair on lists 0 and 1 that both miss, so that the first's
+    # fill starts and the second's check waits for the fill engine; the
+    # bench run discard pulls rst_n low while the second waits and goes on
+    # with the headers after the pair's macroblock: three in part B, five
+    # in part C, the last closed by a new-picture command.
+    case = CaseBuilder("discard", 128, 64, 2323)
+    case.content(0)
+    case.content(1)
+    rng = case.rng
+    full = LAYOUTS["16x16"][0]
+
+    def v():
+        return quarter_vector(rng, 8, rng.randrange(4))
+
+    for mb_x in (1, 2, 3):
+        case.macroblock(mb_x, 1)
+    for mb_y, headers in ((1, 3), (2, 5)):
+        case.new_picture()
+        case.macroblock(0 if mb_y == 2 else 4, mb_y)
+        case.pair((0, 0, v(), v(), 32, 0, 5), (1, 1, v(), v(), 32, 0, 5), full)
+        first = 1 if mb_y == 2 else 5
+        for k in range(headers):
+            case.macroblock(first + k, mb_y)
+    case.new_picture()
+    return case
+
+
 CASE_FUNCTIONS = [
     case_workload,
     case_shapes,
@@ -609,6 +641,7 @@ CASE_FUNCTIONS = [
     case_regs,
     case_order,
     case_size_race,
+    case_discard,
 ]
 
 # ----------------------------------------------------------------------------

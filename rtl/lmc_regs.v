@@ -50,7 +50,8 @@ module lmc_regs (
     // cfg_clk domain
     // ========================================================================
 
-    // Port registers
+    // Port registers and the handshake state
+    reg  [2:0] state;
     reg        port_req;
     reg        port_we;
     reg [7:0]  port_addr;
@@ -64,16 +65,20 @@ module lmc_regs (
         end
     end
 
+    // The access fields follow the pins only in STATE_IDLE, so that they hold
+    // the request's values from its start to its acknowledge, and through a
+    // cfg_rst_n that cuts it (state is STATE_START0 during the reset).
     always @(posedge cfg_clk) begin
-        port_we    <= cfg_we;
-        port_addr  <= cfg_addr;
-        port_wdata <= cfg_wdata;
+        if (state == STATE_IDLE) begin
+            port_we    <= cfg_we;
+            port_addr  <= cfg_addr;
+            port_wdata <= cfg_wdata;
+        end
     end
 
     // Handshake
     // After a reset the acknowledge synchronizer is ignored for two cycles, because
     // its reset value says nothing about the clk domain.
-    reg  [2:0]  state;
     reg         core_request;
     wire        core_ack_seen;
     reg         core_ack;
@@ -145,8 +150,9 @@ module lmc_regs (
     // the clk domain served before a core reset is then acknowledged with the data
     // captured before the reset and is not served again; a request not yet served
     // waits for the end of the reset. Both settle while cfg_rst_n holds the request low.
-    // port_we, port_addr and port_wdata are held by the protocol while the
-    // synchronized request is high and the access is not yet acknowledged.
+    // port_we, port_addr and port_wdata hold the request's values while the
+    // synchronized request is high and the access is not yet acknowledged:
+    // they load only in STATE_IDLE.
     wire core_request_seen;
 
     lmc_sync u_request_sync (

@@ -26,9 +26,17 @@
         cfg_master_reset = 1'b0;
     end
 
+    // A master in reset drives no defined access: its pins take the values of
+    // another write (SCRATCH, MASTER_RESET_WDATA), which the block must never
+    // perform.
+    localparam logic [31:0] MASTER_RESET_WDATA = 32'hBAD0_0BAD;
+
     always @(negedge cfg_rst_n) begin
         cfg_req          = 1'b0;
         cfg_master_reset = 1'b1;
+        cfg_we           = 1'b1;
+        cfg_addr         = REG_SCRATCH;
+        cfg_wdata        = MASTER_RESET_WDATA;
         #0.005;
         if (cfg_ack !== 1'b0) begin
             fail("cfg_ack not low just after cfg_rst_n fell");

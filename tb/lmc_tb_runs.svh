@@ -158,13 +158,14 @@
     // ========================================================================
 
     // rst_n falls, the partners are reset at the next clk edge and rewound to
-    // the first macroblock whose beats are not all out.
-    task automatic core_reset(input real low_ns);
+    // the first macroblock whose beats are not all out, or to macroblock
+    // restart_at when it is given.
+    task automatic core_reset(input real low_ns, input int restart_at = -1);
         int mb;
         rst_n = 1'b0;
         @(posedge clk);
         #0.1;
-        mb = mb_of_beat(exp_next);
+        mb = (restart_at >= 0) ? restart_at : mb_of_beat(exp_next);
         $display("rst_n low at %0.3f ns for %0.1f ns: beat %0d, restart at macroblock %0d", $realtime, low_ns,
                  exp_next, mb);
         cmd_next    = mb_first_cmd(mb);
@@ -306,7 +307,30 @@
     // resid
     // ========================================================================
 
+    // The partners go back to the start of another case. A run that takes two
+    // cases calls this once the first is idle; its next power_on, which
+    // follows between two clk edges, resets the design.
+    task automatic next_case(input string name);
+        load_case(name);
+        cmd_next         = 0;
+        cmd_end          = 0;
+        resid_next       = 0;
+        resid_end        = 0;
+        resid_hold_until = 0;
+        exp_next         = 0;
+        inject_count     = 0;
+        inject_next      = 0;
+        restart_beat     = 0;
+        restart_mb       = 0;
+        clk_offset(0.37);
+    endtask
+
+    // The run's first part is the discard case from power-up (run_discard),
+    // its second the resid case.
     task automatic run_resid();
+        next_case("discard");
+        run_discard();
+        next_case("resid");
         resid_gap_pct  = 20;
         resid_hold_pct = 3;
         resid_hold_min = 40;
@@ -326,6 +350,85 @@
         resid_end = n_resids;
         wait_idle();
         check_case_totals();
+    endtask
+
+    // ========================================================================
+    // discard
+    // ========================================================================
+
+    // Every residual beat up to index last is taken and STATUS.idle reads 1,
+    // each within a bound; a discard that never completes fails here.
+    task automatic discards_complete(input int last, input string part);
+        logic [31:0] status;
+        longint      start;
+        start = cycle;
+        while (resid_next < last) begin
+            if (cycle - start > 2000) begin
+                fail($sformatf("discard %s: %0d of %0d residual beats taken, resid_ready %b",
+                               part, resid_next, last, resid_ready));
+            end
+            @(posedge clk);
+        end
+        for (int reads = 0; reads <= 50; reads++) begin
+            cfg_read(REG_STATUS, status);
+            if (status[STATUS_IDLE]) begin
+                break;
+            end
+            if (reads == 50) begin
+                fail($sformatf("discard %s: STATUS.idle stays 0 after the residual beats (STATUS %h)",
+                               part, status));
+            end
+        end
+        $display("discard %s: %0d residual beats taken, STATUS %h", part, resid_next, status);
+    endtask
+
+    // A pair whose first fill has started and whose second waits for the fill
+    // engine is cut by rst_n; the run goes on with the headers after it.
+    task automatic cut_pair(input int pair_mb, input int after_request, input int low_cycles);
+        while (cmd_next < mb_first_cmd(pair_mb + 1)) begin
+            @(posedge clk);
+        end
+        while (!(fetch_req_valid && fetch_req_ready)) begin
+            @(posedge clk);
+        end
+        wait_clk(after_request);
+        clk_offset(0.29);
+        core_reset(real'(low_cycles) * period_ns, pair_mb + 1);
+        resume_after_reset();
+    endtask
+
+    task automatic run_discard();
+        cmd_gap_pct   = 0;
+        resid_gap_pct = 0;
+        power_on();
+        write_picture_size();
+        last_progress  = cycle;
+        traffic_active = 1'b1;
+
+        // part A: macroblocks 0 to 2 without partitions after power-up
+        cmd_end   = mb_first_cmd(3) - 1;
+        resid_end = mb_first_resid(3);
+        discards_complete(resid_end, "after power-up");
+
+        // part B: the pair of macroblock 3 cut by rst_n, then macroblocks 4 to 6
+        cmd_end   = mb_first_cmd(4);
+        resid_end = mb_first_resid(4);
+        cut_pair(3, 60, 4);
+        cmd_end   = mb_first_cmd(7) - 1;
+        resid_end = mb_first_resid(7);
+        discards_complete(resid_end, "after rst_n between a pair's commands, three headers");
+
+        // part C: the pair of macroblock 7 cut later and longer, then
+        // macroblocks 8 to 12, the last closed by a new-picture command
+        cmd_end   = mb_first_cmd(8);
+        resid_end = mb_first_resid(8);
+        cut_pair(7, 200, 17);
+        cmd_end   = n_cmds;
+        resid_end = n_resids;
+        wait_idle();
+        if (exp_next != n_expected) begin
+            fail($sformatf("discard: expected beat %0d next, %0d expected in all", exp_next, n_expected));
+        end
     endtask
 
     // ========================================================================
@@ -431,6 +534,48 @@
 
         wait_idle();
         check_counters(errors_from(mb_first_cmd(restart_mb)));
+
+        // writes held back by rst_n and then cut by cfg_rst_n
+        for (int step = 0; step < 8; step++) begin
+            cut_held_write(step);
+        end
+    endtask
+
+    // A SCRATCH write that rst_n holds back is cut by cfg_rst_n 2 ns after
+    // its request is registered toward clk (the second cfg_clk edge after
+    // cfg_req rises); rst_n then rises 2.6 ns before to 0.2 ns after the
+    // next cfg_clk edge, in steps of 0.4 ns. SCRATCH then holds the write's
+    // data, or its reset value if the write was not performed; the master's
+    // pins change in its reset.
+    task automatic cut_held_write(input int step);
+        logic [31:0] new_data;
+        logic [31:0] data;
+        int          outcome;
+        new_data = 32'h1357_0000 + 32'(step);
+        clk_offset(0.41);
+        rst_n = 1'b0;
+        fork
+            cfg_access(1'b1, REG_SCRATCH, new_data, data, outcome);
+            begin
+                @(posedge cfg_req);
+                @(posedge cfg_clk);
+                @(posedge cfg_clk);
+                #2.0;
+                cfg_rst_n = 1'b0;
+                #(5.4 + 0.4 * real'(step));
+                rst_n = 1'b1;
+                #30.0;
+                cfg_rst_n = 1'b1;
+            end
+        join
+        if (outcome == CFG_DONE) begin
+            fail("a write held by rst_n completed before cfg_rst_n");
+        end
+        cfg_read(REG_SCRATCH, data);
+        if (data !== new_data && data !== 32'd0) begin
+            fail($sformatf("write held by rst_n and cut by cfg_rst_n (step %0d) leaves SCRATCH %h", step, data));
+        end
+        $display("write held by rst_n, cut by cfg_rst_n (step %0d): SCRATCH %h", step, data);
     endtask
 
     // ========================================================================
