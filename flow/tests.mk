@@ -1,11 +1,11 @@
 # ============================================================================
-# tests.mk : scan flush, four-state reset and size race simulations
+# tests.mk : scan flush, four-state reset, size race and raster simulations
 # ============================================================================
 # Included by the top Makefile after flow.mk. The scan flush and the
 # four-state reset simulation run in Icarus; SCAN_NETLIST and XPROP_RTL
 # may name other inputs, so that a copy with a known fault can be run
-# through the same recipe. The size race run builds the bench in
-# Verilator.
+# through the same recipe. The size race and raster runs build the bench
+# in Verilator.
 
 IVERILOG      ?= iverilog
 VVP           ?= vvp
@@ -116,15 +116,22 @@ BENCH_SOURCES   := tb/lmc_tb.sv $(wildcard tb/*.svh)
 
 .PHONY: size-race
 
-$(SIZE_RACE_BENCH): $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
+# $(call build_bench,folder,name,jobs): the bench in Verilator, with the
+# design files of design.json, the kit's model of the clock gate cell and
+# the memory models, into folder/obj/bench; name is the target that reports.
+define build_bench
 	$(call require,$(VERILATOR),$(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS) $(CELL_SEQ_MODEL))
-	mkdir -p $(SIZE_RACE_DIR)
+	mkdir -p $(1)
 	SECONDS=0; \
-	$(VERILATOR) --binary --timing --assert -j $(SIZE_RACE_JOBS) --timescale 1ns/1ps -Wno-fatal \
-	    --x-assign unique --x-initial unique --top-module lmc_tb -Itb --Mdir $(SIZE_RACE_DIR)/obj -o bench \
-	    $(MACRO_MODELS) $(CELL_SEQ_MODEL) $(FLOW_RTL) tb/lmc_tb.sv > $(SIZE_RACE_DIR)/build.log 2>&1 \
-	    || { grep '%Error' $(SIZE_RACE_DIR)/build.log; rm -f $@; echo "size-race: FAIL: compilation, see $(SIZE_RACE_DIR)/build.log"; exit 1; }; \
-	echo "size-race: bench built in $$SECONDS s"
+	$(VERILATOR) --binary --timing --assert -j $(3) --timescale 1ns/1ps -Wno-fatal \
+	    --x-assign unique --x-initial unique --top-module lmc_tb -Itb --Mdir $(1)/obj -o bench \
+	    $(MACRO_MODELS) $(CELL_SEQ_MODEL) $(FLOW_RTL) tb/lmc_tb.sv > $(1)/build.log 2>&1 \
+	    || { grep '%Error' $(1)/build.log; rm -f $@; echo "$(2): FAIL: compilation, see $(1)/build.log"; exit 1; }; \
+	echo "$(2): bench built in $$SECONDS s"
+endef
+
+$(SIZE_RACE_BENCH): $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
+	$(call build_bench,$(SIZE_RACE_DIR),size-race,$(SIZE_RACE_JOBS))
 
 size-race: $(SIZE_RACE_BENCH) $(SIZE_RACE_CASE)
 	$(call require,timeout,$(SIZE_RACE_BENCH) $(SIZE_RACE_CASE))
@@ -134,3 +141,39 @@ size-race: $(SIZE_RACE_BENCH) $(SIZE_RACE_CASE)
 	grep '^case\|^size_race\|^counters\|^BENCH\|%Error\|^elapsed' $(SIZE_RACE_DIR)/size_race.log | head -40; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(SIZE_RACE_DIR)/size_race.log && ! grep -q '%Error' $(SIZE_RACE_DIR)/size_race.log \
 	    || { echo "size-race: FAIL (status $$status), see $(SIZE_RACE_DIR)/size_race.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Macroblocks in raster order (bench run raster)
+# ----------------------------------------------------------------------------
+
+# The run measures the cycles a bi-predicted 16x16 macroblock takes when
+# the macroblocks come in raster order along one macroblock row and each
+# list needs a new window about every seven macroblocks (case raster,
+# model/gen_cases.py), with the partners of the workload run. It prints
+# its figures on lines starting with "raster:" into
+# build/raster_rate/raster.log. The target passes when the run passes
+# its checks (every output beat, the model's fills in order, the
+# counters), whatever the figures; they are measurements and are not
+# held to the throughput goal here. The run is outside the sign-off bench
+# list and CI.
+
+RASTER_DIR   ?= build/raster_rate
+RASTER_JOBS  ?= 3
+RASTER_ARGS  ?=
+RASTER_CASE  := $(addprefix tests/cases/raster/, params.hex stored.hex records.hex cmds.hex resid.hex \
+                    expect.hex mbidx.hex fills.hex misses.hex)
+RASTER_BENCH := $(RASTER_DIR)/obj/bench
+
+.PHONY: raster-rate
+
+$(RASTER_BENCH): $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
+	$(call build_bench,$(RASTER_DIR),raster-rate,$(RASTER_JOBS))
+
+raster-rate: $(RASTER_BENCH) $(RASTER_CASE)
+	$(call require,timeout,$(RASTER_BENCH) $(RASTER_CASE))
+	SECONDS=0; \
+	timeout $(SIM_TIMEOUT) $(RASTER_BENCH) +test=raster $(RASTER_ARGS) > $(RASTER_DIR)/raster.log 2>&1; \
+	status=$$?; echo "elapsed $$SECONDS s" >> $(RASTER_DIR)/raster.log; \
+	grep '^case\|^raster\|^counters\|^fills\|^BENCH\|%Error\|^elapsed' $(RASTER_DIR)/raster.log | head -60; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(RASTER_DIR)/raster.log && ! grep -q '%Error' $(RASTER_DIR)/raster.log \
+	    || { echo "raster-rate: FAIL (status $$status), see $(RASTER_DIR)/raster.log"; exit 1; }

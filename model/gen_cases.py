@@ -6,6 +6,7 @@
 import os
 import random
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -65,6 +66,56 @@ def make_reference(rng, width, height):
     return lmc.Reference(width, height, stored, records)
 
 
+class BandReference(lmc.Reference):
+    """A picture larger than the bench's tables, with content in one band.
+
+    The bench holds 128 stored rows of 2048 stored pixels and 32 record
+    rows of 512 records for each content slot, and a table entry that no
+    file line sets is zero. Here the stored pixels of rows rows[0] to
+    rows[1] and stored columns columns[0] to columns[1] are drawn, and the
+    records that cover them; every other entry of the tables is zero, as in
+    the bench. Rows are restored when first sampled, and a sample must lie
+    in table rows 1 to 126, so that it and its neighbours come from the
+    table and not from the bench's answer past it.
+    """
+
+    TABLE_ROWS = 128
+    RECORD_ROWS = 32
+
+    def __init__(self, rng, width, height, rows, columns):
+        assert width % 2 == 0 and 0 <= rows[0] <= rows[1] < self.TABLE_ROWS
+        assert 0 <= columns[0] <= columns[1] < width // 2
+        self.width = width
+        self.height = height
+        self.rows = rows
+        self.columns = columns
+        self.stored = [[0] * (width // 2) for _ in range(self.TABLE_ROWS)]
+        patterns = {}
+        for y in range(rows[0], rows[1] + 1):
+            for i in range(columns[0], columns[1] + 1):
+                key = (i // 8, y // 8)
+                if key not in patterns:
+                    patterns[key] = region_pattern(rng)
+                self.stored[y][i] = patterns[key](2 * i, y)
+        self.records = [[0] * ((width + 7) // 8) for _ in range(self.RECORD_ROWS)]
+        for rr in range(rows[0] // 4, rows[1] // 4 + 1):
+            for rc in range(self.record_columns()[0], self.record_columns()[1] + 1):
+                self.records[rr][rc] = (rng.randrange(4) << 32) | rng.getrandbits(32)
+        self.choices = Counter()
+        self.restored = {}
+
+    def record_columns(self):
+        return 2 * self.columns[0] // 8, (2 * self.columns[1] + 1) // 8
+
+    def sample(self, x, y):
+        y = lmc.clamp(y, 0, self.height - 1)
+        x = lmc.clamp(x, 0, self.width - 1)
+        assert 1 <= y <= self.TABLE_ROWS - 2, "sample row %d outside the bench's table" % y
+        if y not in self.restored:
+            self.restored[y] = self._restore_row(y)
+        return self.restored[y][x]
+
+
 def residual_beats(rng, count, spread):
     beats = []
     for _ in range(count):
@@ -119,6 +170,7 @@ class CaseBuilder:
         self.pacing = False
         self.height_before = None
         self.round_macroblocks = None
+        self.fill_record = False
 
     def content(self, slot):
         self.contents[slot] = make_reference(self.rng, self.width, self.height)
@@ -603,7 +655,7 @@ def case_discard():
     # third is left open. Parts B and C: a new-picture command, a header and
     # a 16x16 pair on lists 0 and 1 that both miss, so that the first's
     # fill starts and the second's check waits for the fill engine; the
-    # bench run discard pulls rst_n low while the second waits and goes on
+    # bench run resid pulls rst_n low while the second waits and goes on
     # with the headers after the pair's macroblock: three in part B, five
     # in part C, the last closed by a new-picture command.
     case = CaseBuilder("discard", 128, 64, 2323)
@@ -628,6 +680,56 @@ def case_discard():
     return case
 
 
+def case_raster():
+    # Sixty bi-predicted 16x16 macroblocks along macroblock row 4 of a
+    # 3840 x 2160 picture, in raster order (mb_x 10 to 69). List 0 moves 2
+    # to 5 columns right and 3 to 6 rows down, list 1 56 columns further
+    # right with its own 3 to 6 rows down; every vector has fractional
+    # phases in both directions, and the weights are the default average
+    # (32, 32, L = 5). List 0 needs a new window every seven macroblocks
+    # and list 1 every six or seven, so after macroblock 21 the two lists
+    # change windows at different macroblocks; misses.hex lists where. Row
+    # 4 keeps every window in rows 64 to 127, inside the bench's table, and
+    # no read is clamped to the picture. Only the stored pixels that the
+    # partitions' windows cover hold content.
+    case = CaseBuilder("raster", 3840, 2160, 1414)
+    case.resid_spread = 64
+    rng = case.rng
+    full = LAYOUTS["16x16"][0]
+    mb_y = 4
+    for k in range(60):
+        case.macroblock(10 + k, mb_y)
+        columns = rng.randint(2, 5)
+        mvx0 = 4 * columns + rng.randint(1, 3)
+        mvy0 = 4 * rng.randint(3, 6) + rng.randint(1, 3)
+        mvx1 = 4 * (columns + 56) + rng.randint(1, 3)
+        mvy1 = 4 * rng.randint(3, 6) + rng.randint(1, 3)
+        case.pair((0, 0, mvx0, mvy0, 32, 0, 5), (1, 1, mvx1, mvy1, 32, 0, 5), full)
+    for picture in (0, 1):
+        xlo, xhi, ylo, yhi = extent_union(case, picture)
+        case.contents[picture] = BandReference(rng, case.width, case.height, (ylo, yhi),
+                                               (xlo // 2, xhi // 2 + 1))
+    case.figure = (3, 59)
+    case.fill_record = True
+    return case
+
+
+def extent_union(case, picture):
+    """Columns and rows that the windows of one picture's partitions cover."""
+    extents = []
+    for word in case.commands:
+        command = lmc.decode_command(word)
+        if command["kind"] == lmc.KIND_MACROBLOCK:
+            mb = command
+        elif command["kind"] == lmc.KIND_PARTITION and command["picture"] == picture:
+            ix = 16 * mb["mb_x"] + 4 * command["xoff"] + (command["mvx"] >> 2)
+            iy = 16 * mb["mb_y"] + 4 * command["yoff"] + (command["mvy"] >> 2)
+            extents.append(lmc.window(ix, iy, command["width"], command["height"], case.width,
+                                      case.height))
+    return (min(e[0] for e in extents), max(e[1] for e in extents),
+            min(e[2] for e in extents), max(e[3] for e in extents))
+
+
 CASE_FUNCTIONS = [
     case_workload,
     case_shapes,
@@ -642,6 +744,7 @@ CASE_FUNCTIONS = [
     case_order,
     case_size_race,
     case_discard,
+    case_raster,
 ]
 
 # ----------------------------------------------------------------------------
@@ -662,6 +765,14 @@ def hex_words(values, digits):
 def stored_lines(contents):
     lines = []
     for slot, reference in sorted(contents.items()):
+        if isinstance(reference, BandReference):
+            first, last = reference.columns
+            for y in range(reference.rows[0], reference.rows[1] + 1):
+                lines.append("@%x" % ((slot * 128 + y) * 2048 + first))
+                row = reference.stored[y]
+                for i in range(first, last + 1, 32):
+                    lines.append(" ".join("%02x" % p for p in row[i:min(i + 32, last + 1)]))
+            continue
         for y, row in enumerate(reference.stored):
             lines.append("@%x" % ((slot * 128 + y) * 2048))
             for i in range(0, len(row), 32):
@@ -672,6 +783,14 @@ def stored_lines(contents):
 def record_lines(contents):
     lines = []
     for slot, reference in sorted(contents.items()):
+        if isinstance(reference, BandReference):
+            first, last = reference.record_columns()
+            for rr in range(reference.rows[0] // 4, reference.rows[1] // 4 + 1):
+                lines.append("@%x" % ((slot * 32 + rr) * 512 + first))
+                row = reference.records[rr]
+                for c in range(first, last + 1, 16):
+                    lines.append(" ".join("%09x" % r for r in row[c:min(c + 16, last + 1)]))
+            continue
         for rr, row in enumerate(reference.records):
             lines.append("@%x" % ((slot * 32 + rr) * 512))
             for c in range(0, len(row), 16):
@@ -680,7 +799,9 @@ def record_lines(contents):
 
 
 def build(case):
-    assert case.width <= 4096 and case.height <= 128
+    assert case.width <= 4096
+    assert case.height <= 128 or all(isinstance(reference, BandReference)
+                                      for reference in case.contents.values())
     macroblocks = sum(1 for word in case.commands if word >> 62 == lmc.KIND_MACROBLOCK)
     residuals = residual_beats(case.rng, lmc.MB_BEATS * macroblocks, case.resid_spread)
     stream = lmc.Stream(case.width, case.height, case.contents,
@@ -776,12 +897,22 @@ def write_case(case):
         before = build_before(case, residuals, result)
         write_lines(os.path.join(folder, "expect_before.hex"),
                     hex_words([(pos << 32) | data for pos, data in before.beats], 12))
-    if case.pacing:
-        # with no reservation held at any check, the model's fills are exact
+    if case.pacing or case.fill_record:
+        # with no reservation held at any check, the model's fills are exact;
+        # the raster run holds the RTL to them as well
         assert result.fill_count_exact
         write_lines(os.path.join(folder, "fills.hex"),
                     hex_words([(picture << 24) | (x0 << 12) | y0
                                for _, _, picture, x0, y0 in result.tags.fills], 8))
+
+    if case.fill_record:
+        # bit 0 of macroblock k's word: list 0 needs a new window there; bit 1: list 1
+        where = fill_macroblocks(case, result)
+        assert [l for _, l in where] == [fill[0] for fill in result.tags.fills]
+        misses = [0] * result.macroblock_count
+        for macroblock, ref_list in where:
+            misses[macroblock] |= 1 << ref_list
+        write_lines(os.path.join(folder, "misses.hex"), hex_words(misses, 1))
 
     summary = {"beats": len(result.beats), "macroblocks": result.macroblock_count,
                "errors": len(result.errors), "fills": len(result.tags.fills),
@@ -798,6 +929,13 @@ def write_case(case):
         span = cycles[last_beat[last_mb]] - cycles[last_beat[first_mb]]
         summary["mb_cycles"] = span / (last_mb - first_mb)
         summary["fill macroblocks"] = fill_macroblocks(case, result)
+    if case.fill_record:
+        where = fill_macroblocks(case, result)
+        for ref_list in (0, 1):
+            summary["list %d fill macroblocks" % ref_list] = [k for k, l in where if l == ref_list]
+        first_mb, last_mb = case.figure
+        summary["both lists"] = [k for k in range(first_mb + 1, last_mb + 1)
+                                 if (k, 0) in where and (k, 1) in where]
 
     size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
     summary["bytes"] = size

@@ -16,6 +16,7 @@
     logic [31:0]  error_events  [0:1023];
     logic [1:0]   pic_map       [0:15];
     logic [31:0]  fill_plan     [0:FILL_PLAN_MAX-1];
+    logic [3:0]   mb_misses     [0:MB_MAX-1];
 
     int pic_width;
     int pic_height;
@@ -226,6 +227,22 @@
         for (int i = 0; i < predicted_fills; i++) begin
             if (fill_plan[i] === 32'hFFFF_FFFF) begin
                 fail($sformatf("%s has %0d of %0d fills", path, i, predicted_fills));
+            end
+        end
+    endtask
+
+    // misses.hex: for each macroblock, bit l set when list l needs a new
+    // window there (the model's fills, which fills.hex lists in order)
+    task automatic load_misses();
+        string path;
+        for (int i = 0; i < MB_MAX; i++) begin
+            mb_misses[i] = 4'hF;
+        end
+        read_required("misses.hex", path);
+        $readmemh(path, mb_misses);
+        for (int i = 0; i < n_mbs; i++) begin
+            if (mb_misses[i] > 4'd3) begin
+                fail($sformatf("%s has no word %0d of %0d, or a word above 3", path, i, n_mbs));
             end
         end
     endtask

@@ -31,6 +31,7 @@
     int          inject_next;
     bit          cmd_pace;
     int          pace_mb;
+    longint      cmd_taken_cycle [0:CMD_MAX-1];
 
     initial begin
         cmd_pace      = 1'b0;
@@ -62,6 +63,7 @@
                     if (cmd_data_q[63:62] == 2'b00) begin
                         pace_mb = pace_mb + 1;
                     end
+                    cmd_taken_cycle[cmd_next] = cycle;
                     cmd_next = cmd_next + 1;
                 end
                 cmds_taken    = cmds_taken + 1;
@@ -181,6 +183,8 @@
     int           tag_beat   [0:15];
 
     int           fill_index;
+    longint       fill_first_request [0:FILL_PLAN_MAX-1];
+    longint       fill_last_beat     [0:FILL_PLAN_MAX-1];
     logic [3:0]   fill_store;
     int           fill_x0;
     int           fill_y0;
@@ -300,6 +304,9 @@
             fill_store = store;
             fill_x0    = x0;
             fill_y0    = y;
+            if (fetch_fills < FILL_PLAN_MAX) begin
+                fill_first_request[fetch_fills] = cycle;
+            end
             if (fill_plan_check) begin
                 check_fill_plan();
             end
@@ -431,6 +438,9 @@
                 fetch_beats     = fetch_beats + 1;
                 fill_beats_left = fill_beats_left - 1;
                 if (fill_issued && fill_beats_left == 0) begin
+                    if (fills_done < FILL_PLAN_MAX) begin
+                        fill_last_beat[fills_done] = cycle;
+                    end
                     fill_issued = 1'b0;
                     fills_done  = fills_done + 1;
                     if (beats_seen > 0 && cycle - last_beat_cycle <= 4) begin

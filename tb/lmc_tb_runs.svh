@@ -272,6 +272,117 @@
     endtask
 
     // ========================================================================
+    // raster
+    // ========================================================================
+
+    // Bi-predicted 16x16 macroblocks in raster order along one macroblock
+    // row, each list needing a new window about every seven macroblocks.
+    // Partners as in the workload run: fetch ready at once, latency 40 in
+    // request order, residual one beat a cycle, commands without gaps. The
+    // fills must be the model's (fills.hex), so that misses.hex names the
+    // macroblocks at which each list changes windows. The run prints, on
+    // lines starting with "raster:", the cycles a macroblock over the
+    // figure window (last output beat to last output beat), the worst
+    // macroblock, the average over the macroblocks at which both lists
+    // change windows, and for each fill the cycles of its command, its
+    // requests and its last response beat against the cycle in which its
+    // first strip would start: the macroblock before it reads its last
+    // stored row 14 cycles before its last beat leaves, and a list 1
+    // strip follows the list 0 strip of 21 cycles. A fill's first request
+    // leaves a few cycles after the check step meets the miss, unless the
+    // check step waits for the fill engine. The figures are measurements;
+    // the run checks the beats, the fills and the counters only.
+    localparam int RASTER_EAST_DELAY   = 14;
+    localparam int RASTER_STRIP_CYCLES = 21;
+
+    function automatic int mb_last_beat(input int mb);
+        return mb_first_beat(mb + 1) - 1;
+    endfunction
+
+    function automatic longint mb_cycles(input int mb);
+        return beat_cycle[mb_last_beat(mb)] - beat_cycle[mb_last_beat(mb - 1)];
+    endfunction
+
+    task automatic run_raster();
+        int     fill;
+        int     command;
+        int     worst;
+        int     both_count;
+        longint both_sum;
+        longint span;
+        longint due;
+
+        load_fill_plan();
+        load_misses();
+        if (window_first < 1 || window_last <= window_first || window_last >= n_mbs) begin
+            fail($sformatf("figure window %0d .. %0d outside the %0d macroblocks", window_first, window_last, n_mbs));
+        end
+        fill_plan_check = 1'b1;
+        run_plain();
+        if (fills_done != predicted_fills) begin
+            fail($sformatf("%0d fills, the model fills %0d", fills_done, predicted_fills));
+        end
+
+        span = beat_cycle[mb_last_beat(window_last)] - beat_cycle[mb_last_beat(window_first)];
+        $display("raster: %0.2f cycles a macroblock over macroblocks %0d to %0d (%0d cycles from the last beat of macroblock %0d to that of macroblock %0d)",
+                 real'(span) / real'(window_last - window_first), window_first + 1, window_last, span, window_first,
+                 window_last);
+        worst      = window_first + 1;
+        both_count = 0;
+        both_sum   = 0;
+        for (int mb = window_first + 1; mb <= window_last; mb++) begin
+            if (mb_cycles(mb) > mb_cycles(worst)) begin
+                worst = mb;
+            end
+            if (mb_misses[mb] == 4'd3) begin
+                both_count = both_count + 1;
+                both_sum   = both_sum + mb_cycles(mb);
+            end
+        end
+        $display("raster: worst macroblock %0d (mb_x %0d), %0d cycles, new windows on lists %s",
+                 worst, cmds[mb_first_cmd(worst)][61:54], mb_cycles(worst), misses_text(mb_misses[worst]));
+        if (both_count > 0) begin
+            $display("raster: %0.2f cycles a macroblock over the %0d macroblocks at which both lists change windows",
+                     real'(both_sum) / real'(both_count), both_count);
+        end
+        else begin
+            $display("raster: no macroblock of %0d to %0d at which both lists change windows", window_first + 1,
+                     window_last);
+        end
+
+        // fills in order: by macroblock, list 0 before list 1
+        fill = 0;
+        for (int mb = 0; mb < n_mbs; mb++) begin
+            for (int l = 0; l < 2; l++) begin
+                if (mb_misses[mb][l]) begin
+                    command = mb_first_cmd(mb) + 1 + l;
+                    if (mb == 0) begin
+                        $display("raster: fill %0d list %0d macroblock 0: first request at cycle %0d, last beat %0d cycles later",
+                                 fill, l, fill_first_request[fill], fill_last_beat[fill] - fill_first_request[fill]);
+                    end
+                    else begin
+                        due = beat_cycle[mb_last_beat(mb - 1)] - RASTER_EAST_DELAY + RASTER_STRIP_CYCLES * l;
+                        $display("raster: fill %0d list %0d macroblock %0d (%0d cycles): command taken %0d cycles before its strip is due, first request %0d before, last beat %0d after (fill %0d cycles)",
+                                 fill, l, mb, mb_cycles(mb), due - cmd_taken_cycle[command],
+                                 due - fill_first_request[fill], fill_last_beat[fill] - due,
+                                 fill_last_beat[fill] - fill_first_request[fill]);
+                    end
+                    fill = fill + 1;
+                end
+            end
+        end
+    endtask
+
+    function automatic string misses_text(input logic [3:0] mask);
+        case (mask)
+            4'd0:    return "none";
+            4'd1:    return "0";
+            4'd2:    return "1";
+            default: return "0 and 1";
+        endcase
+    endfunction
+
+    // ========================================================================
     // fills
     // ========================================================================
 
@@ -1179,6 +1290,7 @@
             "reset_cfg":  run_reset_cfg();
             "regs":       run_regs();
             "size_race":  run_size_race();
+            "raster":     run_raster();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -277,6 +277,7 @@ Python 3 and rumur (Debian package, for `make model`).
 | `make eco1-src`, `make eco1-synth`, `make eco1-bench`, `make eco1-bench-negative` | the patched copy of the sources for CR1, its synthesis (the equivalence reference), its bench, and the patched bench on copies that lack each part of CR1 (must fail) |
 | `make metal_eco_empty` | the metal-only method with an empty change on the base's final database |
 | `make size-race` | the bench run size_race (PIC_SIZE written while STATUS.idle is 1, commands 0 to 19 cycles after the write starts, one cycle later each round), built in Verilator outside the sign-off bench list and CI; it fails on the frozen RTL and is a listed miss (`SIZE_RACE_ARGS=+race_delay=80` sends the commands after the write's acknowledge, and passes) |
+| `make raster-rate` | the bench run raster (case raster: sixty bi-predicted 16x16 macroblocks in raster order along one macroblock row of a 3840 x 2160 picture, each list needing a new window about every seven macroblocks, with the workload run's partners), built in Verilator outside the sign-off bench list and CI; it checks every beat and the model's fills and prints, on lines starting with `raster:` in build/raster_rate/raster.log, the cycles a macroblock over macroblocks 4 to 59, the worst macroblock, the average over the macroblocks at which both lists change windows, and the timing of each fill; it passes on its checks whatever the figures |
 | `make cr2-src`, `make cr2-synth`, `make cr2-bench`, `make cr2-bench-negative` | change request CR2 on the source side: the copy with CR1's and CR2's patches, its synthesis (the equivalence reference of eco2 and revb_eco2), its bench (the eleven runs and size_race), and its bench on copies that lack each part of CR2 or carry a deliberate fault (must fail) |
 | `make eco2`, `make revb_eco2` | CR2 by metal only on eco1's or revb_eco1's final database (build/luma_mc/eco2, build/luma_mc/revb_eco2); `make eco2_signoff`, `make eco2-checks` and `make eco2-clock` (and the revb_eco2 ones) sign them off and measure them |
 | `make metal-eco-negative` | the metal-only method's comparison and held-wiring check on three bad copies of eco1's files (a net left out of the change list, a spare moved one site, a held wire made longer); each must fail for its reason (runs/eco1/metal_eco_negative.txt) |
