@@ -31,9 +31,6 @@ include model/model.mk
 include flow/flow.mk
 -include flow/backend.mk
 include flow/revb.mk
-include flow/eco1.mk
-include flow/cr2.mk
-include flow/metal_eco.mk
 include flow/handoff.mk
 include flow/check.mk
 include flow/tests.mk
@@ -52,20 +49,12 @@ RECORD     ?=
 
 .PHONY: signoff signoff_base
 
-# Both revisions and their ECO variants: the base to GDS, its sign-off and
-# the project's own measures; the metal-only method's empty change and
-# eco1 (CR1 on the base) with its sign-off, checks and clock tree
-# comparison, and eco2 (CR2 on eco1) the same; then revision B on the
-# base's final database, and revb_eco1 on it and revb_eco2 on that, the
-# same for each.
-# One after the other: each detailed route takes about 27 GB.
+# Both revisions: the base to GDS, its sign-off and the project's own
+# measures; then revision B on the base's final database, its sign-off and
+# its checks. One after the other: each detailed route takes about 27 GB.
 signoff:
 	$(MAKE) --no-print-directory signoff_base
-	$(MAKE) --no-print-directory metal_eco_empty eco1_signoff eco1-checks eco1-clock
-	$(MAKE) --no-print-directory eco2_signoff eco2-checks eco2-clock
 	$(MAKE) --no-print-directory revb_signoff revb-checks
-	$(MAKE) --no-print-directory revb_eco1_signoff revb_eco1-checks revb_eco1-clock
-	$(MAKE) --no-print-directory revb_eco2_signoff revb_eco2-checks revb_eco2-clock
 
 signoff_base: final $(ECO_REPORT)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(RECORD)

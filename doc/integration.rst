@@ -310,14 +310,16 @@ rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Both are
 active low, asserted asynchronously and released through a two-flop
 synchronizer of their own domain (lmc_rst_sync, flip-flops with an
 asynchronous clear, off the scan chains). The domain's other flip-flops
-that have a reset take it synchronously from the synchronizer, so the
-domain's clock must run across the release. cmd_ready, fetch_rsp_ready,
+that have a reset take it synchronously from the synchronizer, so each
+reset must be held low across at least one rising edge of its domain's
+clock, with the clock running (interface, section 7), and the clock must
+run across the release. cmd_ready, fetch_rsp_ready,
 resid_ready, fetch_req_valid and pix_valid pass one AND gate with the raw
 rst_n, and cfg_ack one with the raw cfg_rst_n, so the top sees a
-combinational path from each reset pin to them. The rst_n outputs are low
-from the falling edge of rst_n until two clk edges after it rises
-(interface, section 7.1), and cfg_ack is low from the falling edge of
-cfg_rst_n (interface, section 7.2). In shift mode scan_en bypasses both
+combinational path from each reset pin to them. With such a reset, the
+rst_n outputs are low from the falling edge of rst_n until two clk edges
+after it rises (interface, section 7.1), and cfg_ack is low from the
+falling edge of cfg_rst_n (interface, section 7.2). In shift mode scan_en bypasses both
 synchronizers.
 
 A reset of one domain leaves the other running. The command source, the
@@ -337,29 +339,31 @@ exactly 64 beats for every macroblock. An inverse transform that emits 4x4
 blocks in coding order needs its own reorder buffer of one macroblock
 ahead of this port. The bus has no start-of-macroblock marker, so its
 alignment rests on the 64-beat rule and on the reset rule of section 5.
+The block can stop taking commands until the residual of the macroblock
+it is issuing arrives (16 bi-predicted 4x4 partitions fill its queues
+after 28 of their 33 commands), so the residual source must not wait for
+the command port.
 
 The fetch fabric answers every request, also one that reaches past the
 picture's edges, keeps the beats of one tag in order, and may interleave
 tags. A half fill is 80 requests (64 pixel lines of 4 beats and 16 record
 rows of 6 beats, 352 beats). The block keeps at most 16 requests in
-flight, which sustains one beat a cycle at a fetch latency of 40 cycles.
+flight, which sustains one beat a cycle at a fetch latency of 40 cycles
+when the responses come in request order; a half fill then takes 392
+cycles. In another order, record-row beats that come back to back fill
+the 16-record queue (plan, section 3.4), which holds fetch_rsp_ready low:
+with the responses in random tag order at latency 40, the raster run's
+18 fills took 392 to 406 cycles (``make raster-rate
+RASTER_ARGS=+fetch_out_of_order``, runs/runs.rst, section 2.42).
 
 The pixel port has no ready. The deblocker takes a beat in every cycle in
 which pix_valid is high, 14 cycles after the tile-memory read of the last
 stored row that the beat needs (interface, section 5).
 
-The register master writes PIC_SIZE only while STATUS.idle is 1
-(interface, section 6.2) and must also send no command on the command
-port between that write's request and its acknowledge. The interface
-lets a command in flight use either picture size, but the RTL of this
-release does not meet that: a new size that lands in the clk domain while
-a strip is generated can stop the block (runs/runs.rst, section 2.38).
-Change request CR2 ("luma_mc change requests CR1 and CR2", section 6)
-makes the block apply a PIC_SIZE write only while STATUS.idle is 1 and
-hold its acknowledge until then, and sets the ID's revision field to
-0x02. The variants eco2 and revb_eco2 carry it (section 1.2), and the
-rule above is not needed there; it holds for the base, revision B, eco1
-and revb_eco1.
+A PIC_SIZE write waits for STATUS.idle and its acknowledge with it
+(interface, section 6.2), so commands may be sent while it is in flight.
+A new-picture command must come between the last partition at the old
+size and the first at the new one.
 
 7. Scan
 =======

@@ -17,6 +17,8 @@ that no transfer completes at a clock edge while that reset is low.
 A valid/ready transfer happens at a rising clk edge where both are
 high. Each channel has a skid buffer, so its ready is a register
 output and does not depend on the partner's valid in the same cycle.
+An outgoing valid, once high, stays high with its data unchanged until
+the transfer.
 
 The ports are listed in the following table by edge.
 
@@ -103,8 +105,8 @@ Any width and height in {4, 8, 16} is accepted.
 ----------
 
 An erroneous command sets STATUS.err, records its code if no error is
-pending, counts in ERR_COUNT and emits nothing. A pair with an error in
-either command is dropped whole.
+pending, counts in ERR_COUNT, and neither fetches nor emits anything. A
+pair with an error in either command is dropped whole.
 
 =====  ======================================================================
 code   error
@@ -144,7 +146,9 @@ first-of-pair command takes none; an erroneous command takes none.
 When the next macroblock header or new-picture command arrives, the
 beats of the macroblock that no partition took are read from the FIFO
 and discarded. So a macroblock whose commands were lost to errors still
-keeps the residual stream in step.
+keeps the residual stream in step. A reserved command closes no
+macroblock, so a header lost that way puts the residual stream out of
+step until rst_n.
 
 3. Fetch
 ========
@@ -202,7 +206,8 @@ beats (section 2.3) follow. A residual source that emits 4x4 blocks in
 another order must reorder them before this port.
 
 The residual FIFO holds 64 beats. The next macroblock's beats can
-enter as soon as an entry is free.
+enter as soon as an entry is free. With no command the port takes up
+to 67 beats: 64 into the FIFO and 3 into its input buffer.
 
 5. Pixels
 =========
@@ -252,12 +257,12 @@ writes.
 =======  ==========  ====  ==============  =====================================
 addr     name        type  reset           fields
 =======  ==========  ====  ==============  =====================================
-0x00     ID          RO    0x4C4D0102      block identifier; [7:0] revision
-                                           (0x02: change requests CR1 and
-                                           CR2)
+0x00     ID          RO    0x4C4D0103      block identifier; [7:0] revision
 0x01     PIC_SIZE    RW    0x08700F00      [12:0] width W (even), [28:16]
-                                           height H; reset 3840 x 2160
-0x02     STATUS      mix   0               [0] err (write 1 to clear, which
+                                           height H; reset 3840 x 2160;
+                                           W even, 16 to 4096; H 16 to
+                                           4096
+0x02     STATUS      mix   0x00000100      [0] err (write 1 to clear, which
                                            also clears the code and
                                            ERR_COUNT), [7:4] code of the first
                                            error since the clear, [8] idle
@@ -270,14 +275,6 @@ addr     name        type  reset           fields
 0x06     SCRATCH     RW    0               free for the master
 =======  ==========  ====  ==============  =====================================
 
-The ID's low byte is the revision. It reads 0x02 on the revisions
-with change requests CR1 and CR2, 0x01 on those with CR1 alone (eco1 on
-the base, revb_eco1 on revision B), and 0x00 on the base and revision
-B. On the base and revision B a STATUS write leaves ERR_COUNT as it is.
-Before CR2, a PIC_SIZE write takes effect as soon as it reaches the clk
-domain, so the master must write PIC_SIZE only while STATUS.idle is 1
-and send no command until the write is acknowledged.
-
 The counters are 32 bits wide and wrap. Bit 0 of PIC_SIZE is not
 stored and reads 0. STATUS.idle is 1 when no command, strip, fill or
 residual discard is pending and the last row has left the pipeline. A
@@ -285,7 +282,10 @@ PIC_SIZE write takes effect in a clk cycle in which STATUS.idle is 1,
 and is acknowledged after that cycle; while the block is busy, the
 write and its acknowledge wait. A command sent before the write is
 acknowledged uses the old or the new size, one of them for all its
-beats; a command sent after the acknowledge uses the new size.
+beats; a command sent after the acknowledge uses the new size. Tiles
+stay valid across a PIC_SIZE write, so a new-picture command must come
+between the last partition at the old size and the first at the new
+one.
 
 6.3 Requests that meet
 ----------------------
@@ -311,13 +311,16 @@ PIC_SIZE write and a command in flight     the write waits for STATUS.idle;
 7. Resets
 =========
 
+Each reset must be held low across at least one rising edge of its
+domain's clock, with the clock running.
+
 7.1 rst_n alone
 ---------------
 
-The clk domain clears its command queue, tiles, tags, outstanding
-requests, residual FIFO and pipeline. cmd_ready, fetch_rsp_ready,
-resid_ready, fetch_req_valid and pix_valid are low from the falling
-edge of rst_n until two clk edges after it rises. The command, fetch
+The clk domain clears its command queue, tiles, tags,
+outstanding requests, residual FIFO and pipeline. cmd_ready,
+fetch_rsp_ready, resid_ready, fetch_req_valid and pix_valid are low
+from the falling edge of rst_n until two clk edges after it rises. The command, fetch
 and residual partners must be reset with rst_n; beats or responses
 they hold from before the reset must not be sent after it. The register
 file returns to its reset values, except the read-data register of the
@@ -334,9 +337,12 @@ At the register port:
 7.2 cfg_rst_n alone
 -------------------
 
-The cfg_clk handshake registers are cleared, cfg_ack is low from the
-falling edge of cfg_rst_n, and the clk domain goes on. A write whose
-request reached the clk domain before the reset has taken effect
-without its acknowledge; the master checks such a write by reading it
-back. After the reset the block takes a new request only once the clk
+The cfg_clk handshake registers are
+cleared, cfg_ack is low from the falling edge of cfg_rst_n, and the clk
+domain goes on. A write whose request reached the clk domain before the
+reset has taken effect without its acknowledge, except a PIC_SIZE write
+still waiting for STATUS.idle, which is withdrawn; the master checks
+such a write by reading it back. An access that the clk domain performs
+after the reset uses the address and data that its request was raised
+with, whatever the master's pins show in its reset. After the reset the block takes a new request only once the clk
 domain's acknowledge of the old one has fallen.

@@ -42,7 +42,9 @@ STAMP_DIR     := $(FLOW_BUILD)/stamps
 content_stamp = $(strip $(shell sh scripts/content_stamp.sh $(STAMP_DIR)/$(1).sha256 '$(3)' $(2)) \
 	$(if $(filter 0,$(.SHELLSTATUS)),,$(error content stamp of stage $(1) failed)))
 
-SYNTH_STAMP     := $(call content_stamp,synth,$(FLOW_RTL) design.json flow/config.mk flow/synth.tcl,$(FLOW_HOME) $(FLOW_DONT_USE))
+# Synthesis reads of design.json only its list of RTL files, whose names and
+# content the stamp holds; the bench's entries there do not restamp it.
+SYNTH_STAMP     := $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk flow/synth.tcl,$(FLOW_HOME) $(FLOW_DONT_USE))
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 PDN_STAMP       := $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))
 GPL_STAMP       := $(call content_stamp,place_global,flow/place_global.tcl $(FLOW_COMMON) $(STAGE_SDC),$(FLOW_DONT_USE))

@@ -15,41 +15,25 @@ HANDOFF_CHECK     := python3 scripts/handoff_views.py
 HANDOFF_TCL       := flow/handoff.tcl $(FLOW_COMMON) flow/backend.tcl scripts/handoff_views.py
 HANDOFF_SDC       := constraints/common.sdc /opt/signoff/sdc.tcl
 
-# Final database of each revision and ECO variant (its netlist and GDS lie
-# beside it), the suffix of its constraint files, and the port budgets
-# that its constraints carry (an ECO variant keeps its revision's)
-HANDOFF_REVISIONS      := base revb eco1 revb_eco1 eco2 revb_eco2
+# Final database of each revision (its netlist and GDS lie beside it), the
+# suffix of its constraint files, and the port budgets that its constraints
+# carry
+HANDOFF_REVISIONS      := base revb
 HANDOFF_ODB_base       := $(ECO_ODB)
 HANDOFF_ODB_revb       := $(REVB_ODB)
-HANDOFF_ODB_eco1       := $(METAL_eco1_ODB)
-HANDOFF_ODB_revb_eco1  := $(METAL_revb_eco1_ODB)
-HANDOFF_ODB_eco2       := $(METAL_eco2_ODB)
-HANDOFF_ODB_revb_eco2  := $(METAL_revb_eco2_ODB)
 HANDOFF_SDC_base       :=
 HANDOFF_SDC_revb       := _revb
-HANDOFF_SDC_eco1       :=
-HANDOFF_SDC_revb_eco1  := _revb
-HANDOFF_SDC_eco2       :=
-HANDOFF_SDC_revb_eco2  := _revb
 HANDOFF_BUDGET_base      := base
 HANDOFF_BUDGET_revb      := revb
-HANDOFF_BUDGET_eco1      := base
-HANDOFF_BUDGET_revb_eco1 := revb
-HANDOFF_BUDGET_eco2      := base
-HANDOFF_BUDGET_revb_eco2 := revb
 
 # Sign-off output folder of each, read by make excerpts
 EXCERPT_SIGNOFF_base      ?= build/signoff/luma_mc
 EXCERPT_SIGNOFF_revb      ?= build/signoff/luma_mc-revb
-EXCERPT_SIGNOFF_eco1      ?= build/signoff/luma_mc-eco1
-EXCERPT_SIGNOFF_revb_eco1 ?= build/signoff/luma_mc-revb_eco1
-EXCERPT_SIGNOFF_eco2      ?= build/signoff/luma_mc-eco2
-EXCERPT_SIGNOFF_revb_eco2 ?= build/signoff/luma_mc-revb_eco2
 EXCERPT_DIR               := runs/excerpts
 
 .PHONY: views handoff excerpts
 
-# The hand-off: the views of both revisions and the four ECO variants, the
+# The hand-off: the views of both revisions, the
 # touched-instance list and the clock tree comparison of revision B
 # (flow/revb.mk)
 views: $(foreach revision,$(HANDOFF_REVISIONS),views_$(revision))

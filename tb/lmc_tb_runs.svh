@@ -318,6 +318,10 @@
             fail($sformatf("figure window %0d .. %0d outside the %0d macroblocks", window_first, window_last, n_mbs));
         end
         fill_plan_check = 1'b1;
+        // +fetch_out_of_order answers the outstanding requests in random tag order
+        if ($test$plusargs("fetch_out_of_order")) begin
+            fetch_out_of_order = 1'b1;
+        end
         run_plain();
         if (fills_done != predicted_fills) begin
             fail($sformatf("%0d fills, the model fills %0d", fills_done, predicted_fills));
