@@ -26,18 +26,6 @@ command format and the register map are given in the interface
 document ("luma_mc interface"); this document gives the function, the
 schedule, the pipeline, the memories and the physical plan.
 
-This text is that of the revisions with change requests CR1 and CR2.
-Their ID register reads 0x4C4D0102 (revision field 0x02, where the
-revisions with CR1 alone read 0x01 and the base and revision B read
-0x00). CR1: a STATUS write with bit 0 set clears ERR_COUNT as well as
-STATUS.err; an error event in the cycle of that write leaves ERR_COUNT
-at 1, as it does for a write to ERR_COUNT. CR2: a PIC_SIZE write takes
-effect only in a clk cycle in which STATUS.idle is 1, and its
-acknowledge waits for that cycle, so that every command uses one
-picture size from its check step to its last strip ("luma_mc
-interface", sections 6.2 and 6.3). The rest of the function is that of
-the base.
-
 1.1 Units
 ---------
 
@@ -202,7 +190,11 @@ The first pass of a pair stores p0 * w0 as a 16-bit signed product
 Commands arrive in decoding order: a macroblock header, then one
 partition command per partition and list. A new-picture command
 invalidates every tile. The command format and the error rules are in
-the interface document.
+the interface document. A first of pair is held and checked with its
+second, just before it; a pair dropped for an error reserves and
+fetches nothing. A PIC_SIZE write takes effect only in a clk cycle in
+which STATUS.idle is 1 (interface, section 6.2), so every command uses
+one picture size from its check step to its last strip.
 
 Each list has its own tile cache (reference slot = list): a picture
 that both lists use is loaded into both. Each cache has two halves,
@@ -255,7 +247,9 @@ The rules are:
 * A fill may start only into a half whose count is 0, which is not
   FILLING and whose last read was at least three cycles ago. The check step then sets the tag, sets FILLING and reserves
   the half for the command that missed. When both halves of the list
-  are free, the one used less recently is filled.
+  are free, the one reserved less recently by the check step is
+  filled. When both halves hit, the command reserves p if p is READY,
+  else q.
 * A strip may start only from a READY half. Its start conditions are
   checked when its prologue is read (section 4.2), and the reservation
   keeps the half from being filled until its command is done.
@@ -273,7 +267,7 @@ A fill of a half issues 80 fetch requests in this order: for r = 0 to
 15, the four pixel lines y0 + 4r .. y0 + 4r + 3, then the record row
 r (records covering rows y0 + 4r .. y0 + 4r + 3). A pixel line returns
 4 beats and a record row 6 beats (section 3 of the interface
-document). Each request takes the lowest free tag of 16. Responses of
+document). Each request takes a free tag, whichever one is free. Responses of
 different tags arrive in any order; beats of one tag arrive in order,
 so a per-tag beat count places each beat. The fill is complete, and
 the half READY, when every beat of its 80 requests has been written.
@@ -334,7 +328,9 @@ prologue would be read, two cycles before the previous strip ends:
 * the record sets of its first rows are loaded (section 5.3).
 
 If they hold, the prologue is read and the strip follows the previous
-one without a gap. If not, the strip waits and reads its own prologue
+one without a gap. A row waits for its record set (section 5.3), so a
+strip that starts soon after its fill completes can have one-cycle gaps
+between its rows. If not, the strip waits and reads its own prologue
 when they hold. A second-list strip needs no further condition: its
 first-list strip was issued before it, and the fixed pipeline writes
 every first-reference row before the second pass reads it (section

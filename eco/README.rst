@@ -7,6 +7,18 @@
 luma_mc change requests CR1 and CR2
 =======================================
 
+The project's sources now carry CR1 and CR2 (ID 0x4C4D0103; see the
+interface document, section 6.2), so the patches below no longer apply
+to them, and the layouts that carry both change requests are the base
+and revision B themselves. What this document describes made the
+layouts eco1, revb_eco1, eco2 and revb_eco2 from release 1.1's
+databases: the patches, eco/cr1_metal, eco/cr2_metal, the makefiles
+flow/eco1.mk, flow/cr2.mk and flow/metal_eco.mk with their scripts, and
+the configurations signoff/luma_mc_eco1.toml, luma_mc_eco2.toml,
+luma_mc_revb_eco1.toml and luma_mc_revb_eco2.toml. The Makefile no
+longer includes those makefiles and CI does not run them; they run at
+commit 2a8ecaf of the repository, where this text is true as written.
+
 1. The change
 =============
 

@@ -93,17 +93,13 @@ xprop: $(XPROP_RTL) $(XPROP_BENCH)
 # PIC_SIZE written while commands are in flight (bench run size_race)
 # ----------------------------------------------------------------------------
 
-# The test fails on the RTL as frozen; it is a listed miss. The run writes
-# PIC_SIZE while STATUS.idle is 1 and sends commands 0 to 19 clk cycles
-# after the write starts, one cycle later each round; the interface
-# (section 6.2) lets such a command use either size, and every command
-# must still complete. On the frozen RTL the round with a delay of 2
-# cycles stops short of its beats and fails its bound. The run is outside
-# the sign-off bench list and CI; the source copy of change request CR2
-# (flow/cr2.mk) has it in its bench list. It builds the bench with the
-# design files of design.json, the kit's model of the clock gate cell and
-# the memory models; SIZE_RACE_ARGS adds plusargs (+race_delay=N releases
-# the commands N cycles after the write starts in every round,
+# The run writes PIC_SIZE while STATUS.idle is 1 and sends commands 0 to
+# 19 clk cycles after the write starts, one cycle later each round; every
+# command must complete with one picture size for all its beats. It is in
+# the sign-off bench list; this target builds it alone, with the design
+# files of design.json, the kit's model of the clock gate cell and the
+# memory models, so that SIZE_RACE_ARGS can add plusargs (+race_delay=N
+# releases the commands N cycles after the write starts in every round,
 # +race_offset=N adds N cycles to each round's delay).
 
 VERILATOR       ?= verilator

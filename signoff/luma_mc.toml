@@ -85,22 +85,30 @@ reason = "bit 0 of every command is ignored by the command format (interface, se
 
 # Register bits that synthesis removed. The first group holds a constant
 # once written: window and tag limits are a multiple of 16 (columns) or 4
-# (rows) plus that multiple less one, and the picture's last column and
-# row are odd because width and height are multiples of 16, so the
-# column limit and every copy of it down to the upsampler end in a one.
-# The second group reaches no output: the low three bits of each partial
-# sum of the vertical filter feed only result bits that are dropped.
+# (rows) plus that multiple less one, and the picture's last column is
+# odd because the width is even, so the column limit and every copy of it
+# down to the upsampler end in a one. The second group changes with the
+# picture height, which may be any value, and reaches no output: the low
+# two bits of the bottom clamp feed yhi, which is compared only with
+# tag_ymax, whose low two bits are always 1, and row_last_clamped, of
+# whose difference line_last only bits [5:2] are used. The third group
+# reaches no output either: the low three bits of each partial sum of the
+# vertical filter feed only result bits that are dropped.
 [[retimed]]
 registers = ["u_seq.u_check.new_xmax[0]", "u_seq.u_check.new_xmax[1]", "u_seq.u_check.new_xmax[2]", "u_seq.u_check.new_xmax[3]",
              "u_seq.u_check.tag_xmax[*][0]", "u_seq.u_check.tag_xmax[*][1]", "u_seq.u_check.tag_xmax[*][2]", "u_seq.u_check.tag_xmax[*][3]",
              "u_seq.u_check.new_ymax[0]", "u_seq.u_check.new_ymax[1]",
              "u_seq.u_check.tag_ymax[*][0]", "u_seq.u_check.tag_ymax[*][1]",
-             "u_seq.u_check.xhi[0]", "u_seq.u_check.yhi[0]", "u_seq.u_check.yhi[1]",
-             "u_seq.u_check.clamp_bottom[0]", "u_seq.u_check.clamp_bottom[1]",
-             "u_seq.u_strip.row_last_clamped[0]", "u_seq.u_strip.row_last_clamped[1]",
+             "u_seq.u_check.xhi[0]",
              "u_seq.u_strip.col_limit[0]", "u_seq.sq_info[51]", "u_seq.u_issue.s_info[*][51]", "st_data[57]",
              "u_align.g_strip[*].entry[4]", "u_align.main2_fields[4]", "main_col_lim[0]"]
 reason = "constant bits of the window, tag and column limits, replaced by their value in synthesis"
+
+[[retimed]]
+registers = ["u_seq.u_check.clamp_bottom[0]", "u_seq.u_check.clamp_bottom[1]",
+             "u_seq.u_check.yhi[0]", "u_seq.u_check.yhi[1]",
+             "u_seq.u_strip.row_last_clamped[0]", "u_seq.u_strip.row_last_clamped[1]"]
+reason = "low bits of the bottom clamp and of the row limits derived from it, which change with the picture height and reach no output, removed in synthesis"
 
 [[retimed]]
 registers = ["u_interp.g_add_h[*].sum[0]", "u_interp.g_add_h[*].sum[1]", "u_interp.g_add_h[*].sum[2]",
