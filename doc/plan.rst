@@ -210,7 +210,7 @@ lmc_seq processes commands in two steps:
    starts a fill into a free half of that list. Annotated commands go
    into the issue queue (8 entries).
 2. The issue step takes annotated commands in order and issues their
-   strips, one stored row a cycle.
+   strips, at most one stored row a cycle (section 4.2).
 
 3.2 Windows and hits
 --------------------
@@ -328,9 +328,7 @@ prologue would be read, two cycles before the previous strip ends:
 * the record sets of its first rows are loaded (section 5.3).
 
 If they hold, the prologue is read and the strip follows the previous
-one without a gap. A row waits for its record set (section 5.3), so a
-strip that starts soon after its fill completes can have one-cycle gaps
-between its rows. If not, the strip waits and reads its own prologue
+one without a gap. If not, the strip waits and reads its own prologue
 when they hold. A second-list strip needs no further condition: its
 first-list strip was issued before it, and the fixed pipeline writes
 every first-reference row before the second pass reads it (section
@@ -343,6 +341,18 @@ its place without a gap when its fill completed at least three cycles
 before its prologue check; any other strip needs one cycle. A half
 becomes readable in the cycle of its fill_done, since the last fill
 write reaches the memory at the end of that cycle.
+
+Both lists' record readers share one side-record read port (section
+5.3), so a strip can start up to 8 cycles after this schedule while its
+record sets load: up to 4 when its first rows need one set, and up to 8
+when its first row is the last of a group of four, so that it needs two
+sets (one cycle for its list's reader to turn to it, a record A and B
+read of the other list, its own A and B, another A and B of the other
+list, then its second A, whose set counts from the next cycle). A strip
+that enters the issue queue only in the cycle of its check waits at
+least 2 cycles. A row also waits for its record set, so a strip can have
+one-cycle gaps between its rows, mainly when it starts soon after its
+fill completes or while the other list's reader loads.
 
 A discard of a macroblock's unused residual beats (interface, section
 2.3) is an entry of the issue queue behind the macroblock's strips. It
@@ -640,9 +650,9 @@ for the grid analysis.
 The 20 memory clock pins are taken off clk before the tree is built.
 They are then grouped (pins within 20 um on one side of the die, 8
 groups), and each group hangs on the nearest ungated tree buffer whose
-arrival is early enough, through a head buffer, BUFx8 stages at least
+arrival is early enough, through a head buffer, BUFx16f stages at least
 every 60 um and one BUFx12 driver for each memory. The branch aims at
-50 ps ahead of the register mean at FF (5 ps kept for routing); the
+60 ps ahead of the register mean at FF (15 ps kept for routing); the
 stage fails below 45 ps. Each clock pin gets a BUFx12, because the
 driver of the constraints (BUFx2) would otherwise drive the wire to the
 root. Clock wires are estimated on M5.

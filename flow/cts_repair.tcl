@@ -12,8 +12,14 @@ set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set report_dir $build_dir/cts/report
 file mkdir $report_dir
 
+# The delay stages are BUFx16f: the group of the east register files
+# (fref_0 and resid_0) lies 225 um from the clock pin buffer, its earliest
+# tap, and with BUFx8 stages its clock came 43.9 ps ahead of the register
+# mean at FF on the placement of commit 3872eee, under the plan's 45 ps;
+# BUFx16f stages drive the same 56 um segments faster, and every group
+# then came 52.9 ps ahead or more.
 set branch_driver BUFx12_ASAP7_75t_L
-set branch_delay  BUFx8_ASAP7_75t_L
+set branch_delay  BUFx16f_ASAP7_75t_L
 
 # Memory branch at the fast corner: offset before the mean register clock
 # (luma_mc plan, section 7.1), with 15 ps kept for routing: on r10 the
