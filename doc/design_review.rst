@@ -250,12 +250,29 @@ I14    One hold buffer placed by the ECO stage made    serious   Hold under 2 ps
        clock wires that no change touched (r14,                  or more, the clock tree never swapped; the
        second ECO run; the cause in the router is                router-reread row of the pending list stays
        the router-reread item of the pending list).              open
-I15    A PIC_SIZE write started while STATUS.idle is   serious   Change request CR2: a PIC_SIZE write takes        bench run size_race (20 delays)  pass on
-       1 lands in the clk domain while a strip is                effect only while STATUS.idle is 1, and its       in the bench of eco2 and         eco2 and
-       generated: the block stops, or a command gets             acknowledge waits for it (lmc_regs); made by      revb_eco2 (r29, r31); make       revb_eco2;
-       beats of both heights (make size-race, found              metal only as eco2 and revb_eco2; the other       cr2-bench-negative; integration  open on the
-       by mutant 111's analysis).                                four revisions keep the frozen RTL and the        notes, section 6                 other four
-                                                                 integration rule
+I15    A PIC_SIZE write started while STATUS.idle is   serious   A PIC_SIZE write takes effect only in a clk       bench run size_race (20 delays)  pass
+       1 lands in the clk domain while a strip is                cycle in which STATUS.idle is 1, and its          in the sign-off bench of both
+       generated: the block stops, or a command gets             acknowledge waits for it (lmc_regs; change        revisions
+       beats of both heights (make size-race, found              request CR2, now in the sources).
+       by mutant 111's analysis).
+I16    A residual discard pushed while iq_mode holds   serious   lmc_seq_check writes iq_mode with the single-     bench run resid (discard case:   pass
+       1 (its power-up value, or the first of a pair             command mode on a discard push as well as on a    headers after power-up and
+       cut by rst_n before its second) waits as a                checked command.                                  after rst_n between a pair's
+       first of pair for a second entry: the last                                                                  two pushes; stops with 387 of
+       discard of a run of headers never completes                                                                 448 beats taken without the
+       and resid_ready stays low.                                                                                  fix)
+I17    A request that rst_n holds back and cfg_rst_n   serious   port_we, port_addr and port_wdata load only in    bench run reset_core (eight      pass
+       then cuts is performed in clk with the access             STATE_IDLE, so they hold the request's values to  held writes cut by cfg_rst_n;
+       fields that the master's pins held during its             its acknowledge and through the reset             SCRATCH 0xBAD00BAD without the
+       reset, since they loaded at every cfg_clk                 (lmc_regs).                                       fix)
+       edge: a write of other data or to another
+       register.
+I18    On the placement of the new sources the memory  serious   BUFx16f delay stages (flow/cts_repair.tcl, plan   the stage's own bound; memory    pass
+       branch to the east register files, 225 um from            8.3): every group 52.9 ps ahead or more at the    clock check
+       the clock pin buffer, came 43.9 ps ahead of               tree.                                             (scripts/check_memory_clock.py)
+       the register mean at FF with BUFx8 stages, and                                                              on the final database
+       the clock tree stage stopped on the plan's 45
+       ps.
 =====  ==============================================  ========  ================================================  ===============================  ============
 
 5. Review of the plan for release 1.1

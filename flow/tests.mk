@@ -173,3 +173,46 @@ raster-rate: $(RASTER_BENCH) $(RASTER_CASE)
 	grep '^case\|^raster\|^counters\|^fills\|^BENCH\|%Error\|^elapsed' $(RASTER_DIR)/raster.log | head -60; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(RASTER_DIR)/raster.log && ! grep -q '%Error' $(RASTER_DIR)/raster.log \
 	    || { echo "raster-rate: FAIL (status $$status), see $(RASTER_DIR)/raster.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# The bench runs that cover the RTL mends, on copies without each mend
+# ----------------------------------------------------------------------------
+
+# Each patch in tests/negative takes one mend out of a copy of rtl/ in
+# build/mend_negative/NAME: discard_mode (lmc_seq_check writes iq_mode on
+# a discard push), port_fields (lmc_regs loads the access fields only in
+# STATE_IDLE) and size_wait (a PIC_SIZE write waits for STATUS.idle). The
+# bench is built on the copy and the run that covers the mend must stop
+# with its own failure line; the target fails if a patch does not apply,
+# the bench does not build, or a run passes or fails otherwise. Outside CI.
+
+MEND_NEG_DIR      ?= build/mend_negative
+MEND_NEG_JOBS     ?= 3
+MEND_NEG_NAMES    := discard_mode port_fields size_wait
+MEND_NEG_RUN_discard_mode    := resid
+MEND_NEG_RUN_port_fields     := reset_core
+MEND_NEG_RUN_size_wait       := size_race
+MEND_NEG_EXPECT_discard_mode := BENCH FAIL resid: discard after rst_n between a pair's commands, three headers: 387 of 448 residual beats taken
+MEND_NEG_EXPECT_port_fields  := BENCH FAIL reset_core: write held by rst_n and cut by cfg_rst_n (step 1) leaves SCRATCH bad00bad
+MEND_NEG_EXPECT_size_wait    := BENCH FAIL size_race: round 3 not complete within
+
+.PHONY: mend-negative $(addprefix mend-negative-,$(MEND_NEG_NAMES))
+
+mend-negative: $(addprefix mend-negative-,$(MEND_NEG_NAMES))
+	@echo "mend-negative: PASS, each run failed on its copy for its own reason"
+
+$(addprefix mend-negative-,$(MEND_NEG_NAMES)): mend-negative-%: tests/negative/%.patch $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
+	$(call require,$(VERILATOR) patch timeout,tests/negative/$*.patch $(CELL_SEQ_MODEL))
+	rm -rf $(MEND_NEG_DIR)/$* && mkdir -p $(MEND_NEG_DIR)/$* && cp -r rtl $(MEND_NEG_DIR)/$*/
+	patch -p1 -s --no-backup-if-mismatch -F 0 -d $(MEND_NEG_DIR)/$* < tests/negative/$*.patch \
+	    || { echo "mend-negative-$*: FAIL: the patch does not apply"; exit 1; }
+	$(VERILATOR) --binary --timing --assert -j $(MEND_NEG_JOBS) --timescale 1ns/1ps -Wno-fatal \
+	    --x-assign unique --x-initial unique --top-module lmc_tb -Itb --Mdir $(MEND_NEG_DIR)/$*/obj -o bench \
+	    $(MACRO_MODELS) $(CELL_SEQ_MODEL) $(addprefix $(MEND_NEG_DIR)/$*/,$(FLOW_RTL)) tb/lmc_tb.sv \
+	    > $(MEND_NEG_DIR)/$*/build.log 2>&1 \
+	    || { grep '%Error' $(MEND_NEG_DIR)/$*/build.log; echo "mend-negative-$*: FAIL: compilation"; exit 1; }
+	timeout $(SIM_TIMEOUT) $(MEND_NEG_DIR)/$*/obj/bench +test=$(MEND_NEG_RUN_$*) > $(MEND_NEG_DIR)/$*/run.log 2>&1; \
+	grep '^BENCH' $(MEND_NEG_DIR)/$*/run.log | cut -c1-160; \
+	grep -qF "$(MEND_NEG_EXPECT_$*)" $(MEND_NEG_DIR)/$*/run.log \
+	    && echo "mend-negative-$*: the run $(MEND_NEG_RUN_$*) fails as expected without the mend" \
+	    || { echo "mend-negative-$*: FAIL: the run $(MEND_NEG_RUN_$*) did not fail with: $(MEND_NEG_EXPECT_$*)"; exit 1; }
