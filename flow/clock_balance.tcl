@@ -13,6 +13,8 @@
 
 namespace eval clock_balance {
     variable threshold 10.0
+    # Groups aimed later than the free registers' mean: {gate ps ...}
+    variable later {}
 }
 
 # Register clock pins at or below a net, through buffers only: {iterm ...}
@@ -143,7 +145,8 @@ proc clock_balance::move_gate {gate taps tap_slow present target reach} {
 }
 
 # Rounds of measure and change at the slow corner. A group whose mean is
-# more than the threshold off the free registers' mean has its gate's
+# more than the threshold off the free registers' mean (plus its aim in
+# the later dict, for a group clocked late on purpose) has its gate's
 # clock input moved to the tap of the free tree, near the gate, whose
 # arrival is off the present input by the group's offset: an earlier tap
 # for a late group, a later one for an early group. The reach stays the
@@ -151,6 +154,7 @@ proc clock_balance::move_gate {gate taps tap_slow present target reach} {
 # add more delay than the move removes. Returns the last measure.
 proc clock_balance::balance {rounds reach {channel stdout}} {
     variable threshold
+    variable later
     for {set round 1} {$round <= $rounds} {incr round} {
         puts $channel "clock_balance: round $round"
         lassign [measure $channel] free_mean groups
@@ -162,7 +166,11 @@ proc clock_balance::balance {rounds reach {channel stdout}} {
         set moved 0
         set off 0
         dict for {name figures} $groups {
-            set offset [expr {[lindex $figures 1] - $free_mean}]
+            set aim 0.0
+            if {[dict exists $later $name]} {
+                set aim [dict get $later $name]
+            }
+            set offset [expr {[lindex $figures 1] - $free_mean - $aim}]
             if {abs($offset) <= $threshold} {
                 continue
             }

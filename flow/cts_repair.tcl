@@ -146,6 +146,14 @@ proc nearest_tap {group latest} {
 
 # Before the memory branch, whose offsets count from the register mean
 source flow/clock_balance.tcl
+# The weighted sum's registers (u_comb.u_icg_sum's group) capture one
+# first-reference memory read and about twenty gates after it. On the
+# database of commit 6775851 the read from fref_0, whose branch is the
+# farthest from the clock pin, missed setup at SS by 16.5 ps at global
+# route, while the paths that start in the group had 190 ps to spare and
+# the memory's inputs 380 ps. The group is aimed 20 ps later than the
+# free registers.
+set clock_balance::later [dict create u_comb.u_icg_sum.u_cell 20.0]
 set channel [open $report_dir/clock_balance.txt w]
 clock_balance::balance 4 40.0 $channel
 close $channel
