@@ -121,9 +121,11 @@ names.
 ==========================  ===================================================
 run                         result
 ==========================  ===================================================
-bench, 11 runs              every output beat equals the reference model;
+bench, 12 runs              every output beat equals the reference model;
                             FIGURE mb_cycles 168; the first-reference order and
-                            latency assertions hold in every run
+                            latency assertions hold in every run; resid,
+                            reset_core and size_race fail on copies without
+                            the mends of I15 to I17 (make mend-negative)
 tile_protocol.m             no error, liveness proved (3.96 M states, 43 s)
 seq_pipeline.m              no error, liveness proved (388 k states, 144 s)
 four-state reset            no control output unknown after reset (Icarus)
@@ -155,6 +157,11 @@ memory clock (r11)          54.7 to 64.9 ps ahead of the register mean at FF;
 residual pin trial (r11)    residual inputs +241.2 ps at SS with the base
                             pins, +123.6 ps with revision B's pins, at
                             global route without repair
+routed database (r34)       SIGNOFF PASS at commit b3161be, the present
+                            sources: setup +8.5 ps, hold +4.3 ps, IR 2.38%
+                            and 2.36%, 52.38% utilization; memory clock
+                            50.4 to 65.6 ps ahead at FF, memory input hold
+                            at FF +26.0 ps or more by class
 ==========================  ===================================================
 
 R8 and R9 stand as on r10 and pass again on r11 (memory input hold at FF
@@ -183,8 +190,9 @@ passes in r13 (above).
 The layout runs found the following faults of the implementation against
 the plan. Each row gives the run that showed it, the fix and the check
 that now covers it; the run records (runs/runs.rst, sections 2.16 to
-2.27) give the figures of runs r11 to r13, and sections 2.38, 2.40 and
-2.41 those of I15.
+2.27) give the figures of runs r11 to r13, sections 2.38, 2.40 and 2.41
+those of I15 on the CR2 variants, and section 2.42 those of I15 to I18
+on the present sources.
 
 =====  ==============================================  ========  ================================================  ===============================  ============
 item   failing case                                    severity  fix                                               covered by                       result

@@ -16,10 +16,10 @@ function. Ports, formats and registers are specified in the interface
 document ("luma_mc interface"), and the function, floorplan and clocking
 in the plan.
 
-Each figure names its run. The base's are from run r11 (runs/runs.rst,
-sections 2.16 to 2.24), the base from an empty build, and revision B's
-from run r13 (sections 2.25 to 2.27), the revision B stage on r11's final
-database. The sign-off command signs off both (SIGNOFF PASS).
+Each figure names its run. The base's are from run r34 and revision B's
+from run r35, the revision B stage on r34's final database, both made
+at commit b3161be from an empty build folder (runs/runs.rst, section
+2.42). The sign-off command signs off both (SIGNOFF PASS).
 
 1. Revisions
 ============
@@ -38,75 +38,32 @@ pix_* budget         337 ps                      421 ps
 residual pins (38)   south end of the west edge  north end of the west edge
                      (section 2.2)               (section 2.3)
 cells                as routed                   a BUFx12f at each of the 37 moved
-                                                 residual input pins (r13); no cell
-                                                 resized or moved
+                                                 residual input pins and one repair
+                                                 buffer (r35); no cell resized or
+                                                 moved
 ===================  ==========================  ==================================
 
 Everything else is frozen. No clock buffer or gate is added, moved or
 resized, every clock net keeps its driver and sinks, the 16 memories keep
 their places and orientations, no cell of the base moves, and no register
-is resized. The netlist stays equivalent to the frozen RTL, so the latency
+is resized. The netlist stays equivalent to the RTL, so the latency
 of 14 cycles holds (interface, section 5). All other budgets stay, the
 residual's 295 ps included. At most 4% of the base's cells may be added,
-resized or moved; r13 added 37 of 67,845 (0.055%), and its list of
+resized or moved; r35 added 38 of 68,863 (0.055%), and its list of
 touched instances with their masters and places is
 runs/revb/touched_instances.txt.
 
-1.1 ECO revisions (CR1)
------------------------
+1.1 Function and ID
+-------------------
 
-Release 1.1 adds change request CR1, made by metal only on each revision:
-the variant eco1 on the base and revb_eco1 on revision B. CR1 changes
-the register port only (interface, register map, as patched for the ECO
-revisions in eco/cr1):
-
-* ID reads 0x4C4D0101 (revision field 0x01) instead of 0x4C4D0100. The
-  top and its software tell the revisions apart by this field: 0x00 for
-  the base and revision B, 0x01 for eco1 and revb_eco1. Revision B and
-  the base are told apart by their views, not by ID.
-* A write to STATUS with bit 0 set also clears ERR_COUNT; an error event
-  in the same cycle leaves ERR_COUNT at 1, as a clear by a write to
-  ERR_COUNT does.
-
-Everything else stays as in the revision that the variant starts from:
-ports, pins, outline, supply pins, every cell and its place (the spare
-gates that CR1 uses were placed in that revision), the clock tree and
-the memories. Only the changed nets carry new wires: 15 on eco1 (r15),
-listed with their layers in runs/eco1/metal_eco_report.txt, and the six
-spare gates used are listed in runs/eco1/spares_used.txt. The function
-outside the register port, the latency and the port budgets are those
-of the starting revision. The final database, DEF, netlist and GDS of
-an ECO variant are in its own folder (build/luma_mc/eco1,
-build/luma_mc/revb_eco1) and must not be mixed with those of the
-revision it starts from; make views writes the hand-off views of
-section 10 for each ECO variant too.
-
-1.2 ECO revisions with CR2
---------------------------
-
-Change request CR2 ("luma_mc change requests CR1 and CR2", section 6)
-is made by metal only on each CR1 variant: eco2 on eco1 and revb_eco2 on
-revb_eco1, so each carries CR1 and CR2. CR2 changes the register port
-only:
-
-* ID reads 0x4C4D0102 (revision field 0x02): 0x00 for the base and
-  revision B, 0x01 for eco1 and revb_eco1, 0x02 for eco2 and revb_eco2.
-* A PIC_SIZE write takes effect only in a clk cycle in which STATUS.idle
-  is 1, and cfg_ack waits for that cycle; while the block is busy, the
-  write and its acknowledge wait. Commands may be sent while the write
-  is in flight: each uses one picture size for all its beats, and those
-  sent after the acknowledge use the new size. The rule of section 6
-  (no command between a PIC_SIZE write's request and its acknowledge)
-  is therefore not needed on eco2 and revb_eco2, and still holds on the
-  other four.
-
-Everything else stays as in the CR1 variant that each starts from: no
-cell is added, removed, moved or resized, and the clock tree, ports,
-pins and outline are those of that variant. 14 nets carry new wires on
-each (runs/eco2/metal_eco_report.txt, runs/revb_eco2/metal_eco_report.txt),
-and four more spare gates are used (runs/eco2/spares_used.txt,
-runs/revb_eco2/spares_used.txt). The databases are in build/luma_mc/eco2
-and build/luma_mc/revb_eco2.
+Both revisions read ID 0x4C4D0103 and have the register port of the
+interface document (section 6.2): a PIC_SIZE write takes effect only in
+a clk cycle in which STATUS.idle is 1, and its acknowledge waits for
+that cycle; a STATUS write with bit 0 set also clears ERR_COUNT.
+Release 1.1's layouts read 0x4C4D0100 (base, revision B) or 0x4C4D0101
+(eco1, revb_eco1); they lack these rules and two mends of the present
+sources (runs/runs.rst, section 2.42), and are not to be mixed with the
+present views.
 
 2. Pins
 =======
@@ -127,7 +84,7 @@ placer then puts each pin on the nearest track of its layer, at most
 Within a group the named pins come in the listed order (cmd_valid,
 cmd_ready, then cmd_data), and each bus runs from bit 0 upwards: from the
 north on the west and east edges, from the west on the north and south
-edges (cmd_data[0] at y 104.16 um, cmd_data[63] at y 86.02 um on r11).
+edges (cmd_data[0] at y 104.17 um, cmd_data[63] at y 86.03 um on r34).
 The floorplan check's pin_order rule holds every bus to that order. Run
 r10 and earlier placed the bits in the order of the tool's port handles,
 which did not follow the index.
@@ -136,10 +93,11 @@ which did not follow the index.
 -----------
 
 The following table gives each group with the script's positions on the
-die of run r11 (265.68 x 132.84 um), whose height is H and width W.
+die (265.68 x 132.84 um), whose height is H and width W; the pins of
+run r34 stand within 0.03 um of them.
 
 =========  =========  ====  =====================  =======================  ==================
-edge       group      pins  order                  rule                     r11 position (um)
+edge       group      pins  order                  rule                     position (um)
 =========  =========  ====  =====================  =======================  ==================
 west, M4   cmd        66    valid, ready, data     the three groups         y 104.72 to 86.00
 west, M4   fetch_req  46    valid, ready, data     together centred on      y 82.84 to 69.88
@@ -172,7 +130,7 @@ offset and keeps their layer (M4), order and pitch. After the move the
 northmost pin stands as far below the die's north edge as the southmost
 pin stood above its south edge, with the offset rounded down to the M4
 track pitch (0.048 um). The stage stops if another west pin lies in the
-new span. On r13 the offset is 119.472 um, which puts the pins at
+new span. On r35 the offset is 119.472 um, which puts the pins at
 y 131.48 (resid_valid) to 120.82 um, 16 um north of cmd_valid. Each
 moved input drives a BUFx12f placed at x 2.1 um beside its pin, which
 drives the base's port buffer about 120 um to the south; resid_ready is
@@ -201,32 +159,32 @@ early branch, designed to arrive at least 45 ps before the register mean
 at FF (plan, sections 7.1 and 8.3). cfg_clk drives only the register port's
 handshake registers at the north edge.
 
-The following table gives the insertion delay of run r11 from each clock
+The following table gives the insertion delay of run r34 from each clock
 pin, midway between early and late arrival, with the constraints' BUFx2
 driver on the pin, on the final database with the flow's extraction
-(scripts/clock_report.tcl; runs/excerpts/r11_clock_report.txt).
+(scripts/clock_report.tcl; runs/excerpts/r34_clock_report.txt).
 
 =======  =========  ======  =====  ========  =========  ========  =========
 clock    sinks      corner  count  min (ps)  mean (ps)  max (ps)  skew (ps)
 =======  =========  ======  =====  ========  =========  ========  =========
-clk      registers  SS      12083  297.9     333.7      366.6     68.7
-clk      registers  FF      12083  184.0     202.7      233.4     49.4
-clk      memories   SS      20     226.9     237.1      249.9     23.0
-clk      memories   FF      20     137.8     142.2      147.9     10.1
-cfg_clk  registers  SS      83     151.9     154.1      156.1     4.2
-cfg_clk  registers  FF      83     95.1      97.7       99.8      4.7
+clk      registers  SS      12077  282.5     307.3      335.2     52.7
+clk      registers  FF      12077  171.4     187.0      203.7     32.3
+clk      memories   SS      20     193.2     212.4      231.2     37.9
+clk      memories   FF      20     121.4     131.1      136.6     15.3
+cfg_clk  registers  SS      83     152.9     156.1      157.7     4.8
+cfg_clk  registers  FF      83     96.2      99.6       101.2     5.0
 =======  =========  ======  =====  ========  =========  ========  =========
 
 Revision B keeps the tree cell for cell, and its wires were routed
-again from the same guides: on r13 the register mean is 334.0 ps at SS
-and 202.9 ps at FF (skew 67.8 and 49.5 ps), the memory mean 237.4 and
-142.4 ps, and the cfg_clk mean 153.8 and 97.5 ps, and no sink moved by
-more than 2.4 ps (runs/revb/clock_tree_compare.txt, written with the
+again from the same guides: on r35 the register mean is 307.5 ps at SS
+and 187.1 ps at FF (skew 52.0 and 37.7 ps), the memory mean 212.6 and
+131.3 ps, and the cfg_clk mean 156.1 and 99.6 ps, and no sink moved by
+more than 6.1 ps (runs/revb/clock_tree_compare.txt, written with the
 flow's extraction of each database). The TT corner is not timed, so its
 insertion delay is not measured.
 Because the port budgets count from the register mean (section 4), the
-top balances its partner registers against that mean (r11: 333.7 ps at SS
-and 202.7 ps at FF after the clk pin) and not against the pin. The Liberty
+top balances its partner registers against that mean (r34: 307.3 ps at SS
+and 187.0 ps at FF after the clk pin) and not against the pin. The Liberty
 views give these delays as the clock tree paths of clk and cfg_clk.
 
 4. Port budgets
@@ -267,22 +225,22 @@ cfg_req, cfg_we, cfg_addr, cfg_wdata (in)           5 ns     5 ns        cfg_clk
 cfg_rdata, cfg_ack (out)                            5 ns     5 ns        cfg_clk
 ==================================================  =======  ==========  =======
 
-Release 1.1's base (run r19) meets the base budgets: its sign-off timing
-check passed in both modes at SS and FF (setup +15.1 ps, hold +2.3 ps).
-Every input pin goes straight into a port register (since r11; in r10
-the residual inputs had +12.8 ps at SS through the skid buffer's select
-logic). Timed with revision B's budgets, r19's routed database keeps
-+113.1 ps on the fetch response inputs and +91.2 ps on the pixel outputs
-at SS (flow's timing, runs/revb/port_slack.txt). Revision B's own layout
-(r21) keeps +113.1 ps on the fetch response inputs, +89.6 ps on the pixel
-outputs and +161.9 ps on the residual inputs at SS against its budgets,
-with hold at FF of +15.0, +26.2 and +47.8 ps (same file); its sign-off
-timing check passed in all three modes at SS and FF (setup +18.3 ps, hold
-+2.3 ps), and the sdc check held the fetch response and pixel budgets at
-438 and 421 ps. The ECO variants eco1 (r23) and revb_eco1 (r24) passed
-with their revision's figures.
+The base (run r34) meets the base budgets: its sign-off timing check
+passed in both modes at SS and FF (setup +8.5 ps, hold +4.3 ps). Every
+input pin goes straight into a port register (since r11; in r10 the
+residual inputs had +12.8 ps at SS through the skid buffer's select
+logic). Timed with revision B's budgets, r34's routed database keeps
++131.7 ps on the fetch response inputs and +101.3 ps on the pixel
+outputs at SS (flow's timing, runs/revb/port_slack.txt). Revision B's
+own layout (r35) keeps +131.9 ps on the fetch response inputs, +97.5 ps
+on the pixel outputs and +170.6 ps on the residual inputs at SS against
+its budgets, with hold at FF of +12.4, +27.9 and +55.5 ps (same file);
+its sign-off timing check passed in all three modes at SS and FF (setup
++8.9 ps, hold +5.3 ps), and the sdc check held the fetch response and
+pixel budgets at 438 and 421 ps.
 
-Hold inside the block has +2.3 ps at FF in all four final databases.
+Hold inside the block has +4.3 ps at FF on the base and +5.3 ps on
+revision B.
 That is the block's own sign-off with its own extraction; a top that
 times the block flat, with its own parasitics and clock arrival at the
 clk pin, should check the block's internal hold paths there, since that
@@ -384,12 +342,12 @@ flow/scan_stitch.tcl cuts the clk flip-flops, sorted by x, into 8 vertical
 bands of equal flip-flop count, west to east. A synchronizer pair counts
 as one unit, so a band may take one more. Within a band the chain takes
 one clock gate's group after the other, each in a serpentine over six
-columns. Chain 8 holds every scan flip-flop on cfg_clk. The last recorded
-lengths of run r11 are 1,511 on chain 0, 1,510 on chains 1 to 7 and 81
-on chain 8 (12,162 of the 12,166 flip-flops; the 4 reset synchronizer
-flip-flops stay off the chains), and the scan flush simulation shifts
-them in 1,592 cycles. Revision B keeps every chain as it is; the flush
-simulation of r13's final netlist passes the same way. The RTL ties
+columns. Chain 8 holds every scan flip-flop on cfg_clk. The lengths of
+run r34 are 1,510 on chains 0, 2 and 5, 1,509 on chains 1, 3, 4, 6 and
+7, and 81 on chain 8, and the scan flush simulation of its final
+netlist shifts them in 1,591 cycles; the 4 reset synchronizer
+flip-flops stay off the chains. Revision B keeps every chain as it is;
+the flush simulation of r35's final netlist passes the same way. The RTL ties
 scan_out low, and the chains exist only in the netlist that the flow
 writes.
 
@@ -404,13 +362,13 @@ M7. The top connects its grid to these straps and routes nothing across
 the block, since the LEF view blocks every layer that holds a shape.
 
 The static IR drop may be at most 3% per rail (Requirements, Targets), and
-the drops of the levels add. Run r11's sign-off measured the block alone,
+the drops of the levels add. Run r34's sign-off measured the block alone,
 with ideal supplies at its 12 M9 pin shapes per rail, at the bench
 workload's power at TT (125.9 mW). The following table gives the block's
 share and what remains for the chip's grid.
 
 ====  ====================================  ========================
-rail  block drop, r11                       left for the chip's grid
+rail  block drop, r34                       left for the chip's grid
 ====  ====================================  ========================
 VDD   2.38% (16.7 mV at u_comb.u_resid_0)   0.62%
 VSS   2.36% (16.5 mV at u_comb.u_resid_1)   0.64%
@@ -419,7 +377,7 @@ VSS   2.36% (16.5 mV at u_comb.u_resid_1)   0.64%
 These figures are estimates, because the memories' power is the figure of
 the Requirements (2.0, 1.2, 1.5 and 1.0 mW by memory kind) and the
 activity comes from a simulation without cell delays. Revision B's
-sign-off (r13) measured the same drops, 2.38% on VDD and 2.36% on VSS,
+sign-off (r35) measured the same drops, 2.38% on VDD and 2.36% on VSS,
 at 125.9 mW; its IR maps are in runs/excerpts/revb.
 
 9. Memory timing models
@@ -431,8 +389,8 @@ sign-off use at every corner. The constraints derate their cell delays by
 10% (0.90 early, 1.10 late), and their 50 ps setup and hold apply at every
 corner. Every figure that rests on these models is an estimate, that is
 the slack of paths that touch a memory, the memory clock offsets and input
-hold (r11 at FF: 54.7 to 64.9 ps ahead of the register mean, write data
-holding by 24.8 ps), and the power and IR drop of
+hold (r34 at FF: 50.4 to 65.6 ps ahead of the register mean, write data
+holding by 26.0 ps), and the power and IR drop of
 section 8. No port path passes through a memory, since every memory input
 comes from a register and every output goes to a capture register (plan,
 sections 5.2 and 6). DRC and LVS take the memories as their LEF pins,
@@ -441,27 +399,20 @@ because the kit has no layout for them.
 10. Hand-off views
 ==================
 
-``make views`` builds the views of both revisions and the four ECO
-variants (``make views_base``, ``views_revb``, ``views_eco1``,
-``views_revb_eco1``, ``views_eco2`` or ``views_revb_eco2`` one of them),
-and ``make handoff`` adds revision B's touched-instance list and clock
-tree comparison, as flow/handoff.mk defines them, from
-build/luma_mc/eco/6_final.odb (base), build/luma_mc/revb/6_final.odb
-(revision B) and the final database in each ECO variant's folder
-(build/luma_mc/eco1 and so on). They are written to
+``make views`` builds the views of both revisions (``make views_base``
+or ``views_revb`` one of them), and ``make handoff`` adds revision B's
+touched-instance list and clock tree comparison, as flow/handoff.mk
+defines them, from build/luma_mc/eco/6_final.odb (base) and
+build/luma_mc/revb/6_final.odb (revision B). They are written to
 build/luma_mc/views/<name>/, with checks and logs in check/ and log/
 below it. scripts/handoff_views.py checks each view against the
-database's ports and nets, and a view that fails its check is deleted;
-an ECO variant's constraints are checked against its revision's port
-budgets. The views are built, not committed; those of release 1.1's
-databases (r19, r21, r23 and r24) and of eco2 and revb_eco2 (r29 and
-r31) passed their checks, and ``make
-views-summary`` keeps the last line of each check, with each database's
-checksum, in runs/excerpts/views.txt. ``make excerpts`` writes short
-timing and IR excerpts of each sign-off run, with an IR drop map per
-supply, to runs/excerpts/base, revb, eco1, revb_eco1, eco2 and
-revb_eco2. The following
-table lists the files of each folder.
+database's ports and nets, and a view that fails its check is deleted.
+The views are built, not committed; those of r34 and r35 passed their
+checks, and ``make views-summary`` keeps the last line of each check,
+with each database's checksum, in runs/excerpts/views.txt. ``make
+excerpts`` writes short timing and IR excerpts of each sign-off run,
+with an IR drop map per supply, to runs/excerpts/base and revb. The
+following table lists the files of each folder.
 
 ========================  ==================================================
 file                      content

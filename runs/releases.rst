@@ -29,6 +29,13 @@ release  commit     release runs                        holds                   
                     revb_eco1: r28's, SIGNOFF PASS,     build folder, the same databases as     listed miss)
                     30 passed                           r19, r23, r21 and r24 (runs/runs.rst,
                                                         sections 2.35 to 2.37)
+1.2      b3161be    base: r34's final database at       base (r34) and revision B (r35) laid    register skew 52.7 ps at SS (aim 50);
+                    b3161be, SIGNOFF PASS, 29 passed;   out from sources with CR1, CR2 and      mutants 25 and 111; router re-read
+                    revision B: r35's, SIGNOFF PASS,    the mends of the residual discard stop  markers (cause not found); throughput
+                    30 passed                           and the register access cut by both     in raster order 180.55 cycles a
+                                                        resets; one build folder from empty,    macroblock (raster-throughput); no
+                                                        stages last changed at b3161be          single whole make signoff at one commit
+                                                        (runs/runs.rst, section 2.42)
 =======  =========  ==================================  ======================================  ==========================================
 
 After release 1.1, change request CR2 was made by metal only on its two
