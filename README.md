@@ -130,8 +130,8 @@ Closed:
   the checks' lines in runs/excerpts/views.txt), and timing and IR
   excerpts with IR maps under runs/excerpts/base and runs/excerpts/revb.
 
-Open, each a row of signoff/pending with its figure and cause (listed
-misses of the project's own; no sign-off check is open):
+Open (the first four are rows of signoff/pending with their figures and
+causes, listed misses of the project's own; no sign-off check is open):
 
 - the throughput requirement holds only with the windows resident or
   filled ahead: the workload run gives 168 cycles a macroblock, and the
