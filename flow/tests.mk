@@ -147,7 +147,10 @@ size-race: $(SIZE_RACE_BENCH) $(SIZE_RACE_CASE)
 # list needs a new window about every seven macroblocks (case raster,
 # model/gen_cases.py), with the partners of the workload run. It prints
 # its figures on lines starting with "raster:" into
-# build/raster_rate/raster.log. The target passes when the run passes
+# build/raster_rate/raster.log. RASTER_TEST=raster_pair runs case
+# raster_pair instead, in which both lists change windows at the same
+# macroblocks, into build/raster_rate/raster_pair.log. The target passes
+# when the run passes
 # its checks (every output beat, the model's fills in order, the
 # counters), whatever the figures; they are measurements and are not
 # held to the throughput goal here. The run is outside the sign-off bench
@@ -156,7 +159,9 @@ size-race: $(SIZE_RACE_BENCH) $(SIZE_RACE_CASE)
 RASTER_DIR   ?= build/raster_rate
 RASTER_JOBS  ?= 3
 RASTER_ARGS  ?=
-RASTER_CASE  := $(addprefix tests/cases/raster/, params.hex stored.hex records.hex cmds.hex resid.hex \
+RASTER_TEST  ?= raster
+RASTER_LOG   := $(RASTER_DIR)/$(RASTER_TEST).log
+RASTER_CASE  := $(addprefix tests/cases/$(RASTER_TEST)/, params.hex stored.hex records.hex cmds.hex resid.hex \
                     expect.hex mbidx.hex fills.hex misses.hex)
 RASTER_BENCH := $(RASTER_DIR)/obj/bench
 
@@ -168,11 +173,11 @@ $(RASTER_BENCH): $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
 raster-rate: $(RASTER_BENCH) $(RASTER_CASE)
 	$(call require,timeout,$(RASTER_BENCH) $(RASTER_CASE))
 	SECONDS=0; \
-	timeout $(SIM_TIMEOUT) $(RASTER_BENCH) +test=raster $(RASTER_ARGS) > $(RASTER_DIR)/raster.log 2>&1; \
-	status=$$?; echo "elapsed $$SECONDS s" >> $(RASTER_DIR)/raster.log; \
-	grep '^case\|^raster\|^counters\|^fills\|^BENCH\|%Error\|^elapsed' $(RASTER_DIR)/raster.log | head -60; \
-	test $$status -eq 0 && grep -q '^BENCH PASS' $(RASTER_DIR)/raster.log && ! grep -q '%Error' $(RASTER_DIR)/raster.log \
-	    || { echo "raster-rate: FAIL (status $$status), see $(RASTER_DIR)/raster.log"; exit 1; }
+	timeout $(SIM_TIMEOUT) $(RASTER_BENCH) +test=$(RASTER_TEST) $(RASTER_ARGS) > $(RASTER_LOG) 2>&1; \
+	status=$$?; echo "elapsed $$SECONDS s" >> $(RASTER_LOG); \
+	grep '^case\|^raster\|^counters\|^fills\|^BENCH\|%Error\|^elapsed' $(RASTER_LOG) | head -60; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(RASTER_LOG) && ! grep -q '%Error' $(RASTER_LOG) \
+	    || { echo "raster-rate: FAIL (status $$status), see $(RASTER_LOG)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # The bench runs that cover the RTL mends, on copies without each mend

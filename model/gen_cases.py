@@ -714,6 +714,39 @@ def case_raster():
     return case
 
 
+def case_raster_pair():
+    # As case raster, but both lists change windows at the same
+    # macroblocks. Sixty bi-predicted 16x16 macroblocks along macroblock
+    # row 4 of a 3840 x 2160 picture, mb_x 10 to 69, list 0 on picture
+    # store 2 and list 1 on picture store 5. List 0 moves 3 columns right
+    # and 6 rows down, list 1 58 columns right and 6 rows down, each with a
+    # phase of 1 to 3 quarter samples in both directions drawn for each
+    # macroblock; the weights are the default average (32, 32, L = 5). Both
+    # vectors lie at the same place relative to the 16-column window grid,
+    # so both lists need a new window at the same macroblocks, one in
+    # every seven; misses.hex lists them.
+    case = CaseBuilder("raster_pair", 3840, 2160, 2828)
+    case.resid_spread = 64
+    rng = case.rng
+    full = LAYOUTS["16x16"][0]
+    mb_y = 4
+    for k in range(60):
+        case.macroblock(10 + k, mb_y)
+        mvx0 = 4 * 3 + rng.randint(1, 3)
+        mvy0 = 4 * 6 + rng.randint(1, 3)
+        mvx1 = 4 * 58 + rng.randint(1, 3)
+        mvy1 = 4 * 6 + rng.randint(1, 3)
+        case.pair((0, 2, mvx0, mvy0, 32, 0, 5), (1, 5, mvx1, mvy1, 32, 0, 5), full)
+    # with the identity store map, store 2 reads content slot 2 and store 5 slot 1
+    for picture, slot in ((2, 2), (5, 1)):
+        xlo, xhi, ylo, yhi = extent_union(case, picture)
+        case.contents[slot] = BandReference(rng, case.width, case.height, (ylo, yhi),
+                                            (xlo // 2, xhi // 2 + 1))
+    case.figure = (3, 59)
+    case.fill_record = True
+    return case
+
+
 def extent_union(case, picture):
     """Columns and rows that the windows of one picture's partitions cover."""
     extents = []
@@ -745,6 +778,7 @@ CASE_FUNCTIONS = [
     case_size_race,
     case_discard,
     case_raster,
+    case_raster_pair,
 ]
 
 # ----------------------------------------------------------------------------

@@ -291,7 +291,9 @@
     // strip follows the list 0 strip of 21 cycles. A fill's first request
     // leaves a few cycles after the check step meets the miss, unless the
     // check step waits for the fill engine. The figures are measurements;
-    // the run checks the beats, the fills and the counters only.
+    // the run checks the beats, the fills and the counters only. The run
+    // raster_pair is the same on case raster_pair, in which both lists
+    // change windows at the same macroblocks.
     localparam int RASTER_EAST_DELAY   = 14;
     localparam int RASTER_STRIP_CYCLES = 21;
 
@@ -1294,7 +1296,8 @@
             "reset_cfg":  run_reset_cfg();
             "regs":       run_regs();
             "size_race":  run_size_race();
-            "raster":     run_raster();
+            "raster":      run_raster();
+            "raster_pair": run_raster();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
