@@ -44,7 +44,7 @@ from the logic.
 
 | target | required | base, run r34 | revision B, run r35 |
 |---|---|---|---|
-| bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles (`bench_mb_cycles`, the workload run: windows resident or filled ahead); 180.55 cycles in raster order with new windows every seven macroblocks, 367 at worst (`make raster-rate`, listed miss raster-throughput) | same RTL |
+| bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles where every fill ends before its strip is due: windows resident or filled ahead (`bench_mb_cycles`, the workload run), and in raster order where the two lists change windows at least two macroblocks apart. Listed miss raster-throughput: in raster order along one macroblock row with a new window on each list every seven macroblocks, 196.43 cycles a macroblock when both lists change windows at the same macroblocks, each such macroblock 367 (`make raster-rate RASTER_TEST=raster_pair`); 180.55 when they do so at 3 of 56 macroblocks and one macroblock apart at the others (`make raster-rate`) | same RTL |
 | latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles |
 | cells | about 50,000 (sign-off ceiling 100,000) | 62,358 synthesized; 68,093 final (58,861 logic) and 770 spare cells | 68,131 final (58,861 logic, 770 spare; 38 cells added: 37 BUFx12f at the moved residual inputs and one repair buffer) |
 | utilization (final) | 52% | 52.38% | 52.41% |
@@ -133,14 +133,21 @@ Closed:
 Open (the first four are rows of signoff/pending with their figures and
 causes, listed misses of the project's own; no sign-off check is open):
 
-- the throughput requirement holds only with the windows resident or
-  filled ahead: the workload run gives 168 cycles a macroblock, and the
-  raster run, sixty bi-predicted 16x16 macroblocks in raster order along
-  one macroblock row with a new window on each list about every seven
-  macroblocks, gives 180.55 cycles over macroblocks 4 to 59 and 367 at
-  worst, since one fill runs at a time and the second list's fill at a
-  macroblock where both lists miss ends 177 cycles late (`make
-  raster-rate`, runs/excerpts/raster.txt; raster-throughput);
+- the throughput requirement holds only where every fill ends before its
+  strip is due: with the windows resident or filled ahead (the workload
+  run, 168 cycles a macroblock) and, in raster order, where the two lists
+  change windows at least two macroblocks apart. In raster order along
+  one macroblock row, with a new window on each list every seven
+  macroblocks, the block takes 196.43 cycles a macroblock over
+  macroblocks 4 to 59 when both lists change windows at the same
+  macroblocks, 367 at each of them (case raster_pair,
+  runs/excerpts/raster_pair.txt), and 180.55 when they do so at 3 of the
+  56 macroblocks and one macroblock apart at the others, where the
+  later list's macroblock takes 223 (case raster,
+  runs/excerpts/raster.txt). One fill runs at a time and a half fill
+  takes 392 cycles, so where both lists miss at one macroblock the
+  second fill ends 177 cycles after its strip is due
+  (raster-throughput);
 - register clock skew is 52.7 ps at SS on the base (52.0 ps on
   revision B, whose tree is frozen), short of the aim of 50 ps
   (skew-aim);
@@ -199,7 +206,7 @@ rumur (Debian package, for `make model`).
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
 | `make revb-checks` | the project's own checks on revision B's final database (build/luma_mc/revb/report/checks) |
 | `make size-race` | the bench run size_race alone (PIC_SIZE written while STATUS.idle is 1, commands 0 to 19 cycles after the write starts), built in Verilator; `SIZE_RACE_ARGS` adds plusargs |
-| `make raster-rate` | the bench run raster (case raster: sixty bi-predicted 16x16 macroblocks in raster order along one macroblock row of a 3840 x 2160 picture, each list needing a new window about every seven macroblocks, with the workload run's partners), built in Verilator outside the sign-off bench list and CI; it checks every beat and the model's fills and prints, on lines starting with `raster:` in build/raster_rate/raster.log, the cycles a macroblock over macroblocks 4 to 59, the worst macroblock, the average over the macroblocks at which both lists change windows, and the timing of each fill; it passes on its checks whatever the figures (`RASTER_ARGS=+fetch_out_of_order` answers the requests in random tag order) |
+| `make raster-rate` | the bench run raster (case raster: sixty bi-predicted 16x16 macroblocks in raster order along one macroblock row of a 3840 x 2160 picture, each list needing a new window about every seven macroblocks, with the workload run's partners), built in Verilator outside the sign-off bench list and CI; it checks every beat and the model's fills and prints, on lines starting with `raster:` in build/raster_rate/raster.log, the cycles a macroblock over macroblocks 4 to 59, the worst macroblock, the average over the macroblocks at which both lists change windows, and the timing of each fill; it passes on its checks whatever the figures (`RASTER_ARGS=+fetch_out_of_order` answers the requests in random tag order; `RASTER_TEST=raster_pair` runs case raster_pair, in which both lists change windows at the same macroblocks, into build/raster_rate/raster_pair.log) |
 | `make views`, `make handoff` | hand-off views of both revisions in build/luma_mc/views/base and revb: GDS, LEF with the M9 supply pins, Liberty at SS, TT and FF (each corner in a session of its own, from constraints without input drivers), Verilog netlist, SPEF for each corner, SDC for each mode, each checked against its database; `handoff` adds revision B's touched list and clock tree comparison under runs/revb |
 | `make views-summary` | the last line of each view's check, with the database's checksum, in runs/excerpts/views.txt |
 | `make excerpts` | short timing and IR excerpts of each sign-off run, with an IR map per supply, under runs/excerpts/base and revb (EXCERPT_SIGNOFF_base and EXCERPT_SIGNOFF_revb name the run folders) |
