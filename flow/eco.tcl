@@ -147,7 +147,15 @@ if {$repair} {
     set_input_delay -min 0.0 {*}[at_mean_arrival clk] -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] -add_delay [get_ports {scan_in[8]}]
 
-    swap_hold_cells 2.0 5.0
+    # Hold at FF is raised to 10 ps by threshold flavour, where the swaps
+    # reach it: a top level that times this block flat read hold inside a
+    # block 4 to 6 ps worse than the block alone (the sign-off command's
+    # notes on closing, asap7 at 20,000 cells and more), and this stage's
+    # timing equals sign-off's (r34: +4.3 ps at FF in both). On r34's routed
+    # database, 134 swaps (127 scan flip-flops from L to R, most of them
+    # launching the fetch response into the tile write data) took hold at
+    # FF from +4.3 to +10.0 ps with setup at SS unchanged (+8.5 ps).
+    swap_hold_cells 10.0 5.0
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin 10 -verbose
 

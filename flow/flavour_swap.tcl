@@ -16,30 +16,38 @@ proc flavour_base {name} {
     return [join [lrange [split $name _] 0 end-1] _]
 }
 
-# Hold by threshold flavour: on each hold path at FF under the target
-# (2 ps, kept against the difference between this extraction and sign-off's), a
+# Hold by threshold flavour: on each hold path at FF under the target, a
 # cell of the data path, from the endpoint back to the launching register
 # and then the endpoint's register, takes the next slower flavour (SL,
 # then L, then R) of the same width, and keeps it only where the hold
 # slack rises, no hold path at FF ends worse than the worst before, and
 # setup at SS stays at or above the smaller of its value before and the
-# margin. The clock tree is never swapped. A swap keeps the layout's
-# wires, where a new buffer makes the router revisit its neighbours (r14:
-# 578 spacing markers on clock wires that no change touched). What the
-# swaps leave is left to repair_timing's buffers.
+# margin. An endpoint whose path no swap helps is passed over, and the
+# next endpoint under the target is taken, for at most 200 rounds. The
+# clock tree is never swapped. A swap keeps the layout's wires, where a
+# new buffer makes the router revisit its neighbours (r14: 578 spacing
+# markers on clock wires that no change touched). What the swaps leave is
+# left to repair_timing's buffers.
 proc swap_hold_cells {hold_target setup_margin} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set order {SL L R}
     set swaps 0
     set tried {}
-    for {set round 1} {$round <= 20} {incr round} {
+    set passed_over {}
+    for {set round 1} {$round <= 200} {incr round} {
         set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-            -group_path_count 20 -endpoint_path_count 1]
-        if {![llength $paths]} {
+            -group_path_count 400 -endpoint_path_count 1]
+        set path ""
+        foreach candidate $paths {
+            if {![dict exists $passed_over [get_full_name [$candidate pin]]]} {
+                set path $candidate
+                break
+            }
+        }
+        if {$path eq ""} {
             break
         }
-        set path     [lindex $paths 0]
         set slack    [sta::time_sta_ui [$path slack]]
         set end_pin  [$path pin]
         set endpoint [get_full_name $end_pin]
@@ -107,7 +115,7 @@ proc swap_hold_cells {hold_target setup_margin} {
         }
         if {!$done} {
             puts [format "flavour swap: hold at %s (%.1f ps): no flavour swap on its path helps" $endpoint $slack]
-            break
+            dict set passed_over $endpoint 1
         }
     }
     puts "flavour swap: $swaps threshold flavour swaps for hold, worst hold at FF [format %.1f [sta::worst_slack -corner fast -min]] ps"

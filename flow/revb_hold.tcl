@@ -7,7 +7,7 @@
 # u_upsamp.hist_new_codes[2]) ended at -0.2 ps at FF in sign-off, though
 # the repair before the route saw it positive. This step reads the routed
 # database and its own extraction (revb_extract.tcl, REVB_STAGE=revb, run
-# just before it), and mends hold under 2 ps at FF by threshold flavour on
+# just before it), and raises hold at FF to 10 ps by threshold flavour on
 # the data path (flavour_swap.tcl), as the base's ECO stage does. A swap
 # keeps footprint, pins and wires, so nothing is routed and the fill stays.
 # The swaps are appended to the touched-instance report and the views are
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 set hold_before  [sta::worst_slack -corner fast -min]
 set setup_before [sta::worst_slack -corner slow -max]
 
-set swaps [swap_hold_cells 2.0 5.0]
+set swaps [swap_hold_cells 10.0 5.0]
 
 set hold_after  [sta::worst_slack -corner fast -min]
 set setup_after [sta::worst_slack -corner slow -max]
