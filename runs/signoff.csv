@@ -5,10 +5,10 @@ luma_mc,core_area_um2,34436.8
 luma_mc,die_area_um2,35292.9
 luma_mc,excepted_endpoints,1884
 luma_mc,exceptions,13
-luma_mc,hold_slack_ns,0.004264
+luma_mc,hold_slack_ns,0.009897
 luma_mc,max_delays_ns,15.842
 luma_mc,period_ns,0.842
-luma_mc,power_mw,125.894
+luma_mc,power_mw,125.887
 luma_mc,setup_slack_ns,0.008543
 luma_mc,synth_cells,62358
 luma_mc,timed_endpoints,51042
@@ -47,12 +47,12 @@ luma_mc-revb,core_area_um2,34436.8
 luma_mc-revb,die_area_um2,35292.9
 luma_mc-revb,excepted_endpoints,2392
 luma_mc-revb,exceptions,13
-luma_mc-revb,hold_slack_ns,0.005287
+luma_mc-revb,hold_slack_ns,0.009525
 luma_mc-revb,max_delays_ns,15.842
 luma_mc-revb,period_ns,0.842
-luma_mc-revb,power_mw,125.945
-luma_mc-revb,revb_touched_share,0.00055182
-luma_mc-revb,setup_slack_ns,0.008926
+luma_mc-revb,power_mw,125.936
+luma_mc-revb,revb_touched_share,0.000943903
+luma_mc-revb,setup_slack_ns,0.008927
 luma_mc-revb,synth_cells,62358
 luma_mc-revb,timed_endpoints,76563
 luma_mc-revb,wire_length_um,450187
