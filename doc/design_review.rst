@@ -162,6 +162,11 @@ routed database (r34)       SIGNOFF PASS at commit b3161be, the present
                             and 2.36%, 52.38% utilization; memory clock
                             50.4 to 65.6 ps ahead at FF, memory input hold
                             at FF +26.0 ps or more by class
+routed database (r36)       SIGNOFF PASS from one make signoff at commit
+                            608925d: setup +8.5 ps, hold +9.9 ps, IR 2.38%
+                            and 2.36%, 52.38% utilization; memory clock
+                            and input hold as on r34; revision B (r37)
+                            setup +8.9 ps, hold +9.5 ps
 ==========================  ===================================================
 
 R8 and R9 stand as on r10 and pass again on r11 (memory input hold at FF
@@ -252,7 +257,7 @@ I13    The ECO stage's retry after DRT-1231 (a pin     serious   The router's ou
        error that catch returns, which holds only                wires and the route runs again
        the code, so it stopped the stage at once
        (r14, first ECO run).
-I14    One hold buffer placed by the ECO stage made    serious   Hold under 2 ps at FF is first mended by slower   ECO stage of r14: 2 flavour      pass
+I14    One hold buffer placed by the ECO stage made    serious   Hold at FF under 10 ps (I19) is mended by slower  ECO stage of r14: 2 flavour      pass
        the router revisit the block: 64 passes and               threshold flavours of data-path cells (same       swaps, 0 cells new, no route;
        70 minutes, ending on 578 spacing markers on              footprint, no route), setup at SS kept at 5 ps    sign-off of r14
        clock wires that no change touched (r14,                  or more, the clock tree never swapped; the
@@ -281,6 +286,12 @@ I18    On the placement of the new sources the memory  serious   BUFx16f delay s
        the register mean at FF with BUFx8 stages, and                                                              on the final database
        the clock tree stage stopped on the plan's 45
        ps.
+I19    Hold at FF was +4.3 ps on the base (r34),       serious   The ECO stage and revision B's hold step aim      sign-off of r36 (134 swaps) and  pass: +9.9
+       equal in the ECO stage's timing and in                    hold at FF at 10 ps by threshold flavour          r37 (27 more), one make signoff  ps (r36),
+       sign-off, while a top level that times a block            (flow/flavour_swap.tcl, which now passes over an  at 608925d                       +9.5 ps
+       flat reads hold inside it 4 to 6 ps worse than            endpoint that no swap helps); the worst paths                                      (r37)
+       the block alone (the sign-off command's notes             launched the fetch response bundle into the tile
+       on closing).                                              write data.
 =====  ==============================================  ========  ================================================  ===============================  ============
 
 5. Review of the plan for release 1.1

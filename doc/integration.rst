@@ -16,10 +16,10 @@ function. Ports, formats and registers are specified in the interface
 document ("luma_mc interface"), and the function, floorplan and clocking
 in the plan.
 
-Each figure names its run. The base's are from run r34 and revision B's
-from run r35, the revision B stage on r34's final database, both made
-at commit b3161be from an empty build folder (runs/runs.rst, section
-2.42). The sign-off command signs off both (SIGNOFF PASS).
+Each figure names its run. The base's are from run r36 and revision B's
+from run r37, the revision B stage on r36's final database, both made
+by one make signoff at commit 608925d from an empty build folder
+(runs/runs.rst, section 2.44). The sign-off command signs off both (SIGNOFF PASS).
 
 1. Revisions
 ============
@@ -39,18 +39,21 @@ residual pins (38)   south end of the west edge  north end of the west edge
                      (section 2.2)               (section 2.3)
 cells                as routed                   a BUFx12f at each of the 37 moved
                                                  residual input pins and one repair
-                                                 buffer (r35); no cell resized or
-                                                 moved
+                                                 buffer; 27 registers given a
+                                                 slower threshold flavour for hold
+                                                 (r37); no cell moved
 ===================  ==========================  ==================================
 
 Everything else is frozen. No clock buffer or gate is added, moved or
 resized, every clock net keeps its driver and sinks, the 16 memories keep
 their places and orientations, no cell of the base moves, and no register
-is resized. The netlist stays equivalent to the RTL, so the latency
-of 14 cycles holds (interface, section 5). All other budgets stay, the
-residual's 295 ps included. At most 4% of the base's cells may be added,
-resized or moved; r35 added 38 of 68,863 (0.055%), and its list of
-touched instances with their masters and places is
+changes its drive strength. A register may take a slower threshold
+flavour of the same footprint for hold, in place and with its wires. The
+netlist stays equivalent to the RTL, so the latency of 14 cycles holds
+(interface, section 5). All other budgets stay, the residual's 295 ps
+included. At most 4% of the base's cells may be added, resized or
+moved. r37 added 38 and gave 27 another flavour, 65 of 68,863 (0.094%),
+and its list of touched instances with their masters and places is
 runs/revb/touched_instances.txt.
 
 1.1 Function and ID
@@ -84,7 +87,7 @@ placer then puts each pin on the nearest track of its layer, at most
 Within a group the named pins come in the listed order (cmd_valid,
 cmd_ready, then cmd_data), and each bus runs from bit 0 upwards: from the
 north on the west and east edges, from the west on the north and south
-edges (cmd_data[0] at y 104.17 um, cmd_data[63] at y 86.03 um on r34).
+edges (cmd_data[0] at y 104.17 um, cmd_data[63] at y 86.03 um on r36).
 The floorplan check's pin_order rule holds every bus to that order. Run
 r10 and earlier placed the bits in the order of the tool's port handles,
 which did not follow the index.
@@ -94,7 +97,7 @@ which did not follow the index.
 
 The following table gives each group with the script's positions on the
 die (265.68 x 132.84 um), whose height is H and width W; the pins of
-run r34 stand within 0.03 um of them.
+run r36 stand within 0.03 um of them.
 
 =========  =========  ====  =====================  =======================  ==================
 edge       group      pins  order                  rule                     position (um)
@@ -130,7 +133,7 @@ offset and keeps their layer (M4), order and pitch. After the move the
 northmost pin stands as far below the die's north edge as the southmost
 pin stood above its south edge, with the offset rounded down to the M4
 track pitch (0.048 um). The stage stops if another west pin lies in the
-new span. On r35 the offset is 119.472 um, which puts the pins at
+new span. On r37 the offset is 119.472 um, which puts the pins at
 y 131.48 (resid_valid) to 120.82 um, 16 um north of cmd_valid. Each
 moved input drives a BUFx12f placed at x 2.1 um beside its pin, which
 drives the base's port buffer about 120 um to the south; resid_ready is
@@ -159,10 +162,10 @@ early branch, designed to arrive at least 45 ps before the register mean
 at FF (plan, sections 7.1 and 8.3). cfg_clk drives only the register port's
 handshake registers at the north edge.
 
-The following table gives the insertion delay of run r34 from each clock
+The following table gives the insertion delay of run r36 from each clock
 pin, midway between early and late arrival, with the constraints' BUFx2
 driver on the pin, on the final database with the flow's extraction
-(scripts/clock_report.tcl; runs/excerpts/r34_clock_report.txt).
+(scripts/clock_report.tcl; runs/excerpts/r36_clock_report.txt).
 
 =======  =========  ======  =====  ========  =========  ========  =========
 clock    sinks      corner  count  min (ps)  mean (ps)  max (ps)  skew (ps)
@@ -176,14 +179,14 @@ cfg_clk  registers  FF      83     96.2      99.6       101.2     5.0
 =======  =========  ======  =====  ========  =========  ========  =========
 
 Revision B keeps the tree cell for cell, and its wires were routed
-again from the same guides: on r35 the register mean is 307.5 ps at SS
+again from the same guides: on r37 the register mean is 307.5 ps at SS
 and 187.1 ps at FF (skew 52.0 and 37.7 ps), the memory mean 212.6 and
 131.3 ps, and the cfg_clk mean 156.1 and 99.6 ps, and no sink moved by
 more than 6.1 ps (runs/revb/clock_tree_compare.txt, written with the
 flow's extraction of each database). The TT corner is not timed, so its
 insertion delay is not measured.
 Because the port budgets count from the register mean (section 4), the
-top balances its partner registers against that mean (r34: 307.3 ps at SS
+top balances its partner registers against that mean (r36: 307.3 ps at SS
 and 187.0 ps at FF after the clk pin) and not against the pin. The Liberty
 views give these delays as the clock tree paths of clk and cfg_clk.
 
@@ -225,18 +228,18 @@ cfg_req, cfg_we, cfg_addr, cfg_wdata (in)           5 ns     5 ns        cfg_clk
 cfg_rdata, cfg_ack (out)                            5 ns     5 ns        cfg_clk
 ==================================================  =======  ==========  =======
 
-The base (run r34) meets the base budgets: its sign-off timing check
-passed in both modes at SS and FF (setup +8.5 ps, hold +4.3 ps). Every
+The base (run r36) meets the base budgets: its sign-off timing check
+passed in both modes at SS and FF (setup +8.5 ps, hold +9.9 ps). Every
 input pin goes straight into a port register (since r11; in r10 the
 residual inputs had +12.8 ps at SS through the skid buffer's select
-logic). Timed with revision B's budgets, r34's routed database keeps
+logic). Timed with revision B's budgets, r36's routed database keeps
 +131.7 ps on the fetch response inputs and +101.3 ps on the pixel
 outputs at SS (flow's timing, runs/revb/port_slack.txt). Revision B's
-own layout (r35) keeps +131.9 ps on the fetch response inputs, +97.5 ps
+own layout (r37) keeps +131.9 ps on the fetch response inputs, +97.5 ps
 on the pixel outputs and +170.6 ps on the residual inputs at SS against
 its budgets, with hold at FF of +12.4, +27.9 and +55.5 ps (same file);
 its sign-off timing check passed in all three modes at SS and FF (setup
-+8.9 ps, hold +5.3 ps), and the sdc check held the fetch response and
++8.9 ps, hold +9.5 ps), and the sdc check held the fetch response and
 pixel budgets at 438 and 421 ps.
 
 Hold inside the block has +4.3 ps at FF on the base and +5.3 ps on
@@ -343,11 +346,11 @@ bands of equal flip-flop count, west to east. A synchronizer pair counts
 as one unit, so a band may take one more. Within a band the chain takes
 one clock gate's group after the other, each in a serpentine over six
 columns. Chain 8 holds every scan flip-flop on cfg_clk. The lengths of
-run r34 are 1,510 on chains 0, 2 and 5, 1,509 on chains 1, 3, 4, 6 and
+run r36 are 1,510 on chains 0, 2 and 5, 1,509 on chains 1, 3, 4, 6 and
 7, and 81 on chain 8, and the scan flush simulation of its final
 netlist shifts them in 1,591 cycles; the 4 reset synchronizer
 flip-flops stay off the chains. Revision B keeps every chain as it is;
-the flush simulation of r35's final netlist passes the same way. The RTL ties
+the flush simulation of r37's final netlist passes the same way. The RTL ties
 scan_out low, and the chains exist only in the netlist that the flow
 writes.
 
@@ -362,13 +365,13 @@ M7. The top connects its grid to these straps and routes nothing across
 the block, since the LEF view blocks every layer that holds a shape.
 
 The static IR drop may be at most 3% per rail (Requirements, Targets), and
-the drops of the levels add. Run r34's sign-off measured the block alone,
+the drops of the levels add. Run r36's sign-off measured the block alone,
 with ideal supplies at its 12 M9 pin shapes per rail, at the bench
 workload's power at TT (125.9 mW). The following table gives the block's
 share and what remains for the chip's grid.
 
 ====  ====================================  ========================
-rail  block drop, r34                       left for the chip's grid
+rail  block drop, r36                       left for the chip's grid
 ====  ====================================  ========================
 VDD   2.38% (16.7 mV at u_comb.u_resid_0)   0.62%
 VSS   2.36% (16.5 mV at u_comb.u_resid_1)   0.64%
@@ -377,7 +380,7 @@ VSS   2.36% (16.5 mV at u_comb.u_resid_1)   0.64%
 These figures are estimates, because the memories' power is the figure of
 the Requirements (2.0, 1.2, 1.5 and 1.0 mW by memory kind) and the
 activity comes from a simulation without cell delays. Revision B's
-sign-off (r35) measured the same drops, 2.38% on VDD and 2.36% on VSS,
+sign-off (r37) measured the same drops, 2.38% on VDD and 2.36% on VSS,
 at 125.9 mW; its IR maps are in runs/excerpts/revb.
 
 9. Memory timing models
@@ -389,7 +392,7 @@ sign-off use at every corner. The constraints derate their cell delays by
 10% (0.90 early, 1.10 late), and their 50 ps setup and hold apply at every
 corner. Every figure that rests on these models is an estimate, that is
 the slack of paths that touch a memory, the memory clock offsets and input
-hold (r34 at FF: 50.4 to 65.6 ps ahead of the register mean, write data
+hold (r36 at FF: 50.4 to 65.6 ps ahead of the register mean, write data
 holding by 26.0 ps), and the power and IR drop of
 section 8. No port path passes through a memory, since every memory input
 comes from a register and every output goes to a capture register (plan,
@@ -407,7 +410,7 @@ build/luma_mc/revb/6_final.odb (revision B). They are written to
 build/luma_mc/views/<name>/, with checks and logs in check/ and log/
 below it. scripts/handoff_views.py checks each view against the
 database's ports and nets, and a view that fails its check is deleted.
-The views are built, not committed; those of r34 and r35 passed their
+The views are built, not committed; those of r36 and r37 passed their
 checks, and ``make views-summary`` keeps the last line of each check,
 with each database's checksum, in runs/excerpts/views.txt. ``make
 excerpts`` writes short timing and IR excerpts of each sign-off run,

@@ -36,6 +36,12 @@ release  commit     release runs                        holds                   
                                                         resets; one build folder from empty,    macroblock (raster-throughput); no
                                                         stages last changed at b3161be          single whole make signoff at one commit
                                                         (runs/runs.rst, section 2.42)
+1.3      2ef2d60    base: r36's final database at       base (r36) and revision B (r37) with    register skew 52.7 ps at SS (aim 50);
+                    2ef2d60, SIGNOFF PASS, 29 passed;   hold at FF aimed at 10 ps by threshold  mutants 25 and 111; router re-read markers
+                    revision B: r37's, SIGNOFF PASS,    flavour; both from one make signoff     (cause not found); throughput in raster
+                    30 passed                      with --record at 608925d from an empty  order 196.43 cycles a macroblock when both
+                                                        build folder; 2ef2d60 adds its record   lists change windows together
+                                                        rows (runs/runs.rst, section 2.44)      (raster-throughput)
 =======  =========  ==================================  ======================================  ==========================================
 
 After release 1.1, change request CR2 was made by metal only on its two

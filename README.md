@@ -20,10 +20,11 @@ register access that rst_n holds and cfg_rst_n cuts is performed with
 its own address and data or not at all (runs/runs.rst, section 2.42). The layout keeps 70 groups of spare
 gates for changes by metal only (770 cells, 1.1% of the cells).
 
-![routed luma_mc base revision, run r34](runs/layout_routed.png)
+![routed luma_mc base revision, run r36](runs/layout_routed.png)
 
-The picture is the base's final database of run r34 (made by
-scripts/layout_image.tcl): list 0 tile and side-record memories along
+The picture is the base's final database of run r36 (made by
+scripts/layout_image.tcl; the same picture as run r34's, whose cells
+stand in the same places): list 0 tile and side-record memories along
 the north edge, list 1 along the south edge, the bank pairs facing each
 other across their slots, and the datapath with the first-reference
 buffers and residual FIFO to the east. The spare groups are mapped in
@@ -32,26 +33,24 @@ the plan (doc/plan.rst, section 8.6).
 ## Targets and results
 
 The table compares the targets of the specification with the measured
-figures of the base (run r34) and revision B (run r35),
-both made from an empty build folder, their stages last changed at
-commit b3161be, and signed off at that commit by the sign-off command's
-record runs (`make signoff_base RECORD=--record` and `make revb_signoff
-RECORD=--record`; runs/runs.rst, section 2.42; runs/signoff.csv holds
-the recorded figures). Timing figures are the sign-off command's (extracted
+figures of the base (run r36) and revision B (run r37), both made and
+signed off by one `make signoff RECORD=--record` from an empty build
+folder at commit 608925d (runs/runs.rst, section 2.44; runs/signoff.csv
+holds the recorded figures). Timing figures are the sign-off command's (extracted
 parasitics, every mode, SS and FF) unless a row says otherwise. Bench
 figures are from the sign-off run's bench. Spare cells are counted apart
 from the logic.
 
-| target | required | base, run r34 | revision B, run r35 |
+| target | required | base, run r36 | revision B, run r37 |
 |---|---|---|---|
 | bi-predicted 16x16 macroblock | <= 170 cycles | 168 cycles where every fill ends before its strip is due: windows resident or filled ahead (`bench_mb_cycles`, the workload run), and in raster order where the two lists change windows at least two macroblocks apart. Listed miss raster-throughput: in raster order along one macroblock row with a new window on each list every seven macroblocks, 196.43 cycles a macroblock when both lists change windows at the same macroblocks, each such macroblock 367 (`make raster-rate RASTER_TEST=raster_pair`); 180.55 when they do so at 3 of 56 macroblocks and one macroblock apart at the others (`make raster-rate`) | same RTL |
 | latency, last source row to east register | <= 17 cycles | 14 cycles for every shape and phase (RTL assertion in every bench run) | 14 cycles |
-| cells | about 50,000 (sign-off ceiling 100,000) | 62,358 synthesized; 68,093 final (58,861 logic) and 770 spare cells | 68,131 final (58,861 logic, 770 spare; 38 cells added: 37 BUFx12f at the moved residual inputs and one repair buffer) |
+| cells | about 50,000 (sign-off ceiling 100,000) | 62,358 synthesized; 68,093 final (58,861 logic) and 770 spare cells | 68,131 final (58,861 logic, 770 spare; 38 cells added: 37 BUFx12f at the moved residual inputs and one repair buffer; 27 cells given a slower threshold flavour for hold) |
 | utilization (final) | 52% | 52.38% | 52.41% |
 | outline | 2:1, long axis west to east; die at most 35,300 um2 | 265.68 x 132.84 um (35,293 um2) | frozen: same |
 | SLVT share | <= 28% of cells | 4.03% | 4.03% |
 | setup, 842 ps, SS 0.63 V 100 C | >= 0 | +8.5 ps | +8.9 ps |
-| hold, SS and FF, func and shift | >= 0 | +4.3 ps (FF) | +5.3 ps (FF; no hold swap needed) |
+| hold, SS and FF, func and shift | >= 0 (the flow aims at 10 ps at FF) | +9.9 ps (FF; 134 cells given a slower threshold flavour by the ECO stage) | +9.5 ps (FF; 27 more such cells by the hold step) |
 | spare cells | plan: about 1% of the cells, groups on a 20 um pitch, every logic cell within about 15 um | 70 groups of 10 gates and a tie cell, none used; farthest logic cell 13.52 um from a group | the base's groups, untouched by the stage |
 | memory clock ahead of registers at FF | >= 45 ps | 50.4 to 65.6 ps (scripts/check_memory_clock.py) | 50.5 to 65.7 ps |
 | memory input hold at FF, by class | >= 0 | write data +26.0 ps, address +28.6 ps, enable +39.3 ps | write data +25.0 ps, address +27.3 ps, enable +39.3 ps |
@@ -60,24 +59,25 @@ from the logic.
 | router markers, DRC, LVS | 0, pass, pass | 0, pass (29,435 stock-rule markers not judged), pass | 0, pass (29,435 stock-rule markers not judged), pass |
 | static IR drop | <= 3% per rail | 2.38% VDD, 2.36% VSS (16.7 and 16.5 mV) | 2.38% VDD, 2.36% VSS |
 | power (bench workload, TT) | -- | 125.9 mW (sign-off estimate; the memories at their stated power) | 125.9 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (record run; lock passed) | SIGNOFF PASS, 29 passed (record run; frozen against the base, goals with 38 cells touched, 0.055%) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (record run; lock not applicable in the build's clone, which had no locked copy beside it); release run SIGNOFF PASS, 29 passed, lock and record compared | SIGNOFF PASS, 28 passed (record run; frozen against the base, goals with 65 cells touched, 0.094%); release run SIGNOFF PASS, 30 passed |
 
 ## Releases
 
 runs/releases.rst lists each release by the commit of its release runs.
-Release 1.1 is commit c4056e9 (the base, revision B and the CR1 variants
-eco1 and revb_eco1, each with the PIC_SIZE race and the residual discard
-stop that the present sources mend). Release 1.2 is commit b3161be: the base (r34) and revision B (r35) of
-the table above, whose release runs passed at that commit (`signoff run
-signoff/luma_mc.toml --release`: SIGNOFF PASS, 29 passed, record
-compared, runs/excerpts/r34_release_base.txt; `signoff run
+Release 1.3 is commit 2ef2d60: the base (r36) and revision B (r37) of the
+table above, made by one whole `make signoff RECORD=--record` from an
+empty build folder at commit 608925d, and the record of those runs in
+runs/signoff.csv (2ef2d60 adds only run records). The release runs
+passed at 2ef2d60 on the same databases (`signoff run
+signoff/luma_mc.toml --release`: SIGNOFF PASS, 29 passed, lock and
+record compared, runs/excerpts/r36_release_base.txt; `signoff run
 signoff/luma_mc_revb.toml --release`: SIGNOFF PASS, 30 passed,
-runs/excerpts/r35_release_revb.txt). Unlike release 1.1, no single
-`make signoff` ran whole at one commit: the stages were built in one
-build folder from an empty start at commits 3872eee, 6775851 and
-b3161be, each made again only when its inputs' content changed
-(runs/runs.rst, section 2.42). Later commits change documents and run
-records only.
+runs/excerpts/r37_release_revb.txt). Later commits change
+documents and run records only. Release 1.2 (commit b3161be, r34 and
+r35) had the same layouts before the hold swaps, built across three
+commits; release 1.1 (commit c4056e9) held the base, revision B and the
+CR1 variants eco1 and revb_eco1, each with the PIC_SIZE race and the
+residual discard stop that the present sources mend.
 
 ## Earlier layouts and their scripts
 
@@ -123,6 +123,14 @@ Closed:
 - the memory clock branch with BUFx16f stages and the weighted sum's
   clock group aimed 20 ps late (review row I18, runs/runs.rst, section
   2.42);
+- hold at FF aimed at 10 ps by threshold flavour in the ECO stage and
+  revision B's hold step, for a top level that times the block flat
+  (review row I19): +9.9 ps on the base and +9.5 ps on revision B at
+  sign-off, where two scan hops (u_seq.queue[4][11] and [5][11]) have
+  no data-path cell that a slower flavour helps (runs/runs.rst,
+  section 2.44);
+- one whole `make signoff` from an empty build folder at one commit
+  (608925d), on whose databases release 1.3 was run;
 - revision B by ECO on the routed base: pins moved by query, pin
   buffers, every net routed again from its guides, the touched-instance
   list and the clock tree comparison under runs/revb, and its sign-off;
@@ -165,13 +173,8 @@ causes, listed misses of the project's own; no sign-off check is open):
   and hold by threshold flavour without routing and revision B routes
   every net again from its guides (runs/runs.rst, sections 2.21 and
   2.25; router-reread);
-- hold at FF is +4.3 ps at sign-off on the base (+5.3 ps on
-  revision B): it passes, with little margin;
 - no spare flip-flop is made (plan, section 8.6): a change that needs new
-  state cannot be made by metal only;
-- release 1.2 rests on stages built across three commits in one build
-  folder, not on one whole `make signoff` from an empty build folder at
-  one commit (runs/runs.rst, section 2.42).
+  state cannot be made by metal only.
 
 RTL changes since the freeze at 87a050c each have a reason from a
 report, a review finding or a failing test, written in the commit
