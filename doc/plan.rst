@@ -354,6 +354,19 @@ least 2 cycles. A row also waits for its record set, so a strip can have
 one-cycle gaps between its rows, mainly when it starts soon after its
 fill completes or while the other list's reader loads.
 
+The shared port serves the two lists alike. Record B of a set is read
+in the cycle after its record A; between A reads the list with fewer
+loaded record sets goes first, since its next strip is nearer to
+waiting, and at equal counts the list not served last. The reset value
+of that choice (list 0) decides nothing: each list's first read follows
+its first fill, and fills complete one at a time, so the first list to
+read is served alone before the other list requests. Nothing else in the
+block tells the lists apart (a pair's first and second are told apart by
+their roles), so a stream and the same stream with every partition's
+list exchanged give the same beats at the same cycles. The lists run of
+the testbench checks this on case mirror, in which strips wait for their
+record sets.
+
 A discard of a macroblock's unused residual beats (interface, section
 2.3) is an entry of the issue queue behind the macroblock's strips. It
 waits until every earlier claimed beat has been read and the beats are

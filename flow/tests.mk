@@ -180,19 +180,41 @@ raster-rate: $(RASTER_BENCH) $(RASTER_CASE)
 	    || { echo "raster-rate: FAIL (status $$status), see $(RASTER_LOG)"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# The bench runs that cover the RTL mends, on copies without each mend
+# The bench runs that cover the RTL mends, on copies without each mend, and
+# the runs that catch faults found at the ports, on copies with each fault
 # ----------------------------------------------------------------------------
+
+# $(call bench_negative,target,folder,patch,run,expected line,copy): a copy
+# of rtl/ in folder with the patch applied, the bench built on it, and the
+# run that must stop with the expected line; copy names the copy in the
+# verdict line. The target fails if the patch does not apply, the bench
+# does not build, or the run passes or fails otherwise.
+define bench_negative
+	$(call require,$(VERILATOR) patch timeout,$(3) $(CELL_SEQ_MODEL))
+	rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/
+	patch -p1 -s --no-backup-if-mismatch -F 0 -d $(2) < $(3) \
+	    || { echo "$(1): FAIL: the patch does not apply"; exit 1; }
+	$(VERILATOR) --binary --timing --assert -j $(NEG_JOBS) --timescale 1ns/1ps -Wno-fatal \
+	    --x-assign unique --x-initial unique --top-module lmc_tb -Itb --Mdir $(2)/obj -o bench \
+	    $(MACRO_MODELS) $(CELL_SEQ_MODEL) $(addprefix $(2)/,$(FLOW_RTL)) tb/lmc_tb.sv \
+	    > $(2)/build.log 2>&1 \
+	    || { grep '%Error' $(2)/build.log; echo "$(1): FAIL: compilation"; exit 1; }
+	timeout $(SIM_TIMEOUT) $(2)/obj/bench +test=$(4) > $(2)/run.log 2>&1; \
+	grep '^BENCH' $(2)/run.log | cut -c1-160; \
+	grep -qF "$(5)" $(2)/run.log \
+	    && echo "$(1): the run $(4) fails as expected $(6)" \
+	    || { echo "$(1): FAIL: the run $(4) did not fail with: $(5)"; exit 1; }
+endef
+
+NEG_JOBS          ?= 3
 
 # Each patch in tests/negative takes one mend out of a copy of rtl/ in
 # build/mend_negative/NAME: discard_mode (lmc_seq_check writes iq_mode on
 # a discard push), port_fields (lmc_regs loads the access fields only in
 # STATE_IDLE) and size_wait (a PIC_SIZE write waits for STATUS.idle). The
-# bench is built on the copy and the run that covers the mend must stop
-# with its own failure line; the target fails if a patch does not apply,
-# the bench does not build, or a run passes or fails otherwise. Outside CI.
+# run that covers the mend must stop with its own failure line. Outside CI.
 
 MEND_NEG_DIR      ?= build/mend_negative
-MEND_NEG_JOBS     ?= 3
 MEND_NEG_NAMES    := discard_mode port_fields size_wait
 MEND_NEG_RUN_discard_mode    := resid
 MEND_NEG_RUN_port_fields     := reset_core
@@ -207,17 +229,24 @@ mend-negative: $(addprefix mend-negative-,$(MEND_NEG_NAMES))
 	@echo "mend-negative: PASS, each run failed on its copy for its own reason"
 
 $(addprefix mend-negative-,$(MEND_NEG_NAMES)): mend-negative-%: tests/negative/%.patch $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
-	$(call require,$(VERILATOR) patch timeout,tests/negative/$*.patch $(CELL_SEQ_MODEL))
-	rm -rf $(MEND_NEG_DIR)/$* && mkdir -p $(MEND_NEG_DIR)/$* && cp -r rtl $(MEND_NEG_DIR)/$*/
-	patch -p1 -s --no-backup-if-mismatch -F 0 -d $(MEND_NEG_DIR)/$* < tests/negative/$*.patch \
-	    || { echo "mend-negative-$*: FAIL: the patch does not apply"; exit 1; }
-	$(VERILATOR) --binary --timing --assert -j $(MEND_NEG_JOBS) --timescale 1ns/1ps -Wno-fatal \
-	    --x-assign unique --x-initial unique --top-module lmc_tb -Itb --Mdir $(MEND_NEG_DIR)/$*/obj -o bench \
-	    $(MACRO_MODELS) $(CELL_SEQ_MODEL) $(addprefix $(MEND_NEG_DIR)/$*/,$(FLOW_RTL)) tb/lmc_tb.sv \
-	    > $(MEND_NEG_DIR)/$*/build.log 2>&1 \
-	    || { grep '%Error' $(MEND_NEG_DIR)/$*/build.log; echo "mend-negative-$*: FAIL: compilation"; exit 1; }
-	timeout $(SIM_TIMEOUT) $(MEND_NEG_DIR)/$*/obj/bench +test=$(MEND_NEG_RUN_$*) > $(MEND_NEG_DIR)/$*/run.log 2>&1; \
-	grep '^BENCH' $(MEND_NEG_DIR)/$*/run.log | cut -c1-160; \
-	grep -qF "$(MEND_NEG_EXPECT_$*)" $(MEND_NEG_DIR)/$*/run.log \
-	    && echo "mend-negative-$*: the run $(MEND_NEG_RUN_$*) fails as expected without the mend" \
-	    || { echo "mend-negative-$*: FAIL: the run $(MEND_NEG_RUN_$*) did not fail with: $(MEND_NEG_EXPECT_$*)"; exit 1; }
+	$(call bench_negative,$@,$(MEND_NEG_DIR)/$*,tests/negative/$*.patch,$(MEND_NEG_RUN_$*),$(MEND_NEG_EXPECT_$*),without the mend)
+
+# Each patch in tests/faults puts one fault that once passed every CI test
+# into a copy of rtl/ in build/fault_negative/NAME, and the run that now
+# catches it must stop with its own failure line. rec_loaded_count adds 2
+# to list 1's count of loaded record sets in lmc_seq_rec, so that the
+# record reader favours list 0; the lists run sends case mirror with the
+# lists exchanged and finds beats that leave at other cycles. Run by CI.
+
+FAULT_NEG_DIR     ?= build/fault_negative
+FAULT_NEG_NAMES   := rec_loaded_count
+FAULT_NEG_RUN_rec_loaded_count    := lists
+FAULT_NEG_EXPECT_rec_loaded_count := BENCH FAIL lists: mirror: with the lists exchanged
+
+.PHONY: fault-negative $(addprefix fault-negative-,$(FAULT_NEG_NAMES))
+
+fault-negative: $(addprefix fault-negative-,$(FAULT_NEG_NAMES))
+	@echo "fault-negative: PASS, each run failed on its copy for its own reason"
+
+$(addprefix fault-negative-,$(FAULT_NEG_NAMES)): fault-negative-%: tests/faults/%.patch $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
+	$(call bench_negative,$@,$(FAULT_NEG_DIR)/$*,tests/faults/$*.patch,$(FAULT_NEG_RUN_$*),$(FAULT_NEG_EXPECT_$*),with the fault)

@@ -574,6 +574,51 @@ def case_order():
     return case
 
 
+def case_mirror():
+    # Streams in which the side-record reader runs at its limit, so that the
+    # order of its reads decides when strips start (plan section 4.2). The
+    # lists run sends the case, then the same commands with every
+    # partition's list exchanged; the beats are the same, and each must
+    # leave at the same cycle. The first macroblock places each list's
+    # first window at (0, 0). Eight macroblocks of 16x4 singles follow
+    # that alternate between the lists, two in five with yf = 0; then six
+    # macroblocks of 16x4 pairs whose strips wait for their record sets
+    # (add_record_stress, first on list 0); then four macroblocks of pairs
+    # with the first on list 1, in the layouts 16x8, 8x8, sub and 4x16.
+    case = CaseBuilder("mirror", 128, 64, 3131)
+    case.content(0)
+    case.content(1)
+    case.resid_spread = 64
+    rng = case.rng
+    case.macroblock(0, 0)
+    for shape in LAYOUTS["16x4"]:
+        ref_list = shape[3] & 1
+        case.single(ref_list, ref_list, shape, 0, 0, 32, 0, 5)
+    count = 0
+    for k in range(8):
+        case.macroblock(2 + k % 3, 1 + k % 2)
+        for shape in LAYOUTS["16x4"]:
+            ref_list = count & 1
+            count += 1
+            yf = rng.choice((0, 0, 1, 2, 3))
+            mvx = quarter_vector(rng, 6, rng.randrange(4))
+            mvy = quarter_vector(rng, 6, yf)
+            case.single(ref_list, ref_list, shape, mvx, mvy, rng.randint(16, 48),
+                        rng.randint(-8, 8), 5)
+    add_record_stress(case, 2, 6)
+    for k, name in enumerate(("16x8", "8x8", "sub", "4x16")):
+        case.macroblock(2 + k % 3, 2)
+        for shape in LAYOUTS[name]:
+            first = (1, 1, quarter_vector(rng, 6, rng.randrange(4)),
+                     quarter_vector(rng, 6, rng.randrange(4)), rng.randint(16, 48),
+                     rng.randint(-8, 8), 5)
+            second = (0, 0, quarter_vector(rng, 6, rng.randrange(4)),
+                      quarter_vector(rng, 6, rng.randrange(4)), rng.randint(16, 48),
+                      rng.randint(-8, 8), 5)
+            case.pair(first, second, shape)
+    return case
+
+
 def case_short(name, seed, count):
     case = CaseBuilder(name, 128, 64, seed)
     case.content(0)
@@ -779,6 +824,7 @@ CASE_FUNCTIONS = [
     case_discard,
     case_raster,
     case_raster_pair,
+    case_mirror,
 ]
 
 # ----------------------------------------------------------------------------

@@ -435,5 +435,43 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(cycles[24], 3 * 15 + 0 + 14)
 
 
+class ListExchangeTest(unittest.TestCase):
+    """Exchanging every partition's list changes no beat (lists run, plan 4.2)."""
+
+    def exchanged(self, case):
+        words = []
+        for word in case.commands:
+            if lmc.decode_command(word)["kind"] == lmc.KIND_PARTITION:
+                word ^= 1 << 59
+            words.append(word)
+        return words
+
+    def test_mirror_and_shapes(self):
+        import gen_cases
+        for function in (gen_cases.case_mirror, gen_cases.case_shapes):
+            case = function()
+            words = self.exchanged(case)
+            _, given = gen_cases.build(case)
+            case = function()
+            case.commands = words
+            _, exchanged = gen_cases.build(case)
+            self.assertEqual(given.beats, exchanged.beats, case.name)
+            self.assertEqual(given.errors, exchanged.errors, case.name)
+            self.assertEqual(len(given.tags.fills), len(exchanged.tags.fills), case.name)
+
+    def test_exchange_is_seen(self):
+        # a pair whose first and second are on one list is an error, so an
+        # exchange of one command alone changes the output
+        import gen_cases
+        case = gen_cases.case_mirror()
+        _, given = gen_cases.build(case)
+        case = gen_cases.case_mirror()
+        index = next(i for i, word in enumerate(case.commands)
+                     if lmc.decode_command(word).get("role") == lmc.ROLE_FIRST)
+        case.commands[index] ^= 1 << 59
+        _, changed = gen_cases.build(case)
+        self.assertNotEqual(given.beats, changed.beats)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -389,6 +389,72 @@
     endfunction
 
     // ========================================================================
+    // lists
+    // ========================================================================
+
+    // The run's first part is case lists with fetch responses out of order.
+    // Its second and third parts hold the block to serving the two lists
+    // alike (plan, section 4.2): case mirror runs with the workload run's
+    // partners, then again with every partition's list exchanged (command
+    // bit 59), which changes no beat (the reference model gives the same
+    // beats). Each beat must leave at the same cycle, counted from the
+    // cycle in which the first command is taken.
+    longint mirror_cycle [0:EXPECT_MAX-1];
+
+    task automatic exchange_lists();
+        for (int i = 0; i < n_cmds; i++) begin
+            if (cmds[i][63:62] == 2'b01) begin
+                cmds[i][59] = ~cmds[i][59];
+            end
+        end
+    endtask
+
+    task automatic run_lists();
+        int     late;
+        int     early;
+        int     first_moved;
+        longint got;
+
+        fetch_out_of_order = 1'b1;
+        fetch_gap_pct      = 5;
+        run_plain();
+
+        fetch_out_of_order = 1'b0;
+        fetch_gap_pct      = 0;
+        next_case("mirror");
+        run_plain();
+        for (int i = 0; i < n_expected; i++) begin
+            mirror_cycle[i] = beat_cycle[i] - cmd_taken_cycle[0];
+        end
+
+        next_case("mirror");
+        exchange_lists();
+        run_plain();
+        late        = 0;
+        early       = 0;
+        first_moved = -1;
+        for (int i = 0; i < n_expected; i++) begin
+            got = beat_cycle[i] - cmd_taken_cycle[0];
+            if (got > mirror_cycle[i]) begin
+                late = late + 1;
+            end
+            if (got < mirror_cycle[i]) begin
+                early = early + 1;
+            end
+            if (got != mirror_cycle[i] && first_moved < 0) begin
+                first_moved = i;
+            end
+        end
+        if (first_moved >= 0) begin
+            fail($sformatf("mirror: with the lists exchanged %0d of %0d beats leave later and %0d earlier; beat %0d at cycle %0d, as given at %0d",
+                           late, n_expected, early, first_moved, beat_cycle[first_moved] - cmd_taken_cycle[0],
+                           mirror_cycle[first_moved]));
+        end
+        $display("mirror: with the lists exchanged each of the %0d beats leaves at the same cycle, the last %0d cycles after the first command",
+                 n_expected, mirror_cycle[n_expected - 1]);
+    endtask
+
+    // ========================================================================
     // fills
     // ========================================================================
 
@@ -1284,11 +1350,7 @@
                 resid_gap_pct = 5;
                 run_plain();
             end
-            "lists": begin
-                fetch_out_of_order = 1'b1;
-                fetch_gap_pct      = 5;
-                run_plain();
-            end
+            "lists":      run_lists();
             "order":      run_order();
             "fills":      run_fills();
             "resid":      run_resid();

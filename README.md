@@ -110,6 +110,14 @@ Closed:
   most), with coverage and mutants at their bars; two of the four
   surviving mutants are proved equal at their context's ports (`make
   mutant-proofs`, run by CI);
+- the two lists served alike (plan, section 4.2): the lists run sends
+  case mirror, in which strips wait for their record sets, and then the
+  same commands with every partition's list exchanged, and holds each of
+  the 1,216 beats to the same cycle. The fault rec_loaded_count (list 1's
+  count of loaded record sets raised by 2 in lmc_seq_rec, so that the
+  record reader favours list 0), which passed every earlier test, fails
+  it: 1,178 beats leave at other cycles (`make fault-negative`, run by
+  CI; runs/runs.rst, section 2.45);
 - the RTL mends of the PIC_SIZE race (a PIC_SIZE write waits for
   STATUS.idle), the residual discard stop (iq_mode written on a discard
   push) and the register access cut by both resets (the access fields
@@ -204,6 +212,7 @@ rumur (Debian package, for `make model`).
 | `make resid-trial` | revision B's residual pins on the base at global route (build/luma_mc/trial) |
 | `make mutant-proofs` | port-equivalence proofs of the surviving mutants that are equal (`make mutant-proofs-open` for the undecided one) |
 | `make mend-negative` | the bench runs that cover the three RTL mends, each on a copy of rtl/ without its mend (tests/negative); each must fail with its own line (outside CI) |
+| `make fault-negative` | the bench runs that catch the faults of tests/faults, each on a copy of rtl/ with its fault; each must fail with its own line (run by CI) |
 | `make signoff` | both revisions: every base stage to GDS, the base's sign-off run and `make project-checks`; revision B's stage, its sign-off run and `make revb-checks` (`RECORD=--record` renews runs/signoff.csv for each; `RECORD=--release` applies the release bars) |
 | `make signoff_base` | the base's part of `make signoff` |
 | `make revb` | revision B, the ECO stage on the base's final database (build/luma_mc/revb), with its touched list, clock tree comparison and port slack under runs/revb; `make revb_signoff` signs it off (signoff/luma_mc_revb.toml) |
