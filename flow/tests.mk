@@ -231,12 +231,12 @@ mend-negative: $(addprefix mend-negative-,$(MEND_NEG_NAMES))
 $(addprefix mend-negative-,$(MEND_NEG_NAMES)): mend-negative-%: tests/negative/%.patch $(FLOW_RTL) $(BENCH_SOURCES) $(MACRO_MODELS)
 	$(call bench_negative,$@,$(MEND_NEG_DIR)/$*,tests/negative/$*.patch,$(MEND_NEG_RUN_$*),$(MEND_NEG_EXPECT_$*),without the mend)
 
-# Each patch in tests/faults puts one fault that once passed every CI test
-# into a copy of rtl/ in build/fault_negative/NAME, and the run that now
-# catches it must stop with its own failure line. rec_loaded_count adds 2
-# to list 1's count of loaded record sets in lmc_seq_rec, so that the
-# record reader favours list 0; the lists run sends case mirror with the
-# lists exchanged and finds beats that leave at other cycles. Run by CI.
+# Each patch in tests/faults puts one fault into a copy of rtl/ in
+# build/fault_negative/NAME, and the run that catches it must stop with its
+# own failure line. rec_loaded_count adds 2 to list 1's count of loaded
+# record sets in lmc_seq_rec, so that the record reader favours list 0;
+# the lists run sends case mirror with the lists exchanged and finds beats
+# that leave at other cycles. Run by CI.
 
 FAULT_NEG_DIR     ?= build/fault_negative
 FAULT_NEG_NAMES   := rec_loaded_count

@@ -72,8 +72,11 @@ passed at 2ef2d60 on the same databases (`signoff run
 signoff/luma_mc.toml --release`: SIGNOFF PASS, 29 passed, lock and
 record compared, runs/excerpts/r36_release_base.txt; `signoff run
 signoff/luma_mc_revb.toml --release`: SIGNOFF PASS, 30 passed,
-runs/excerpts/r37_release_revb.txt). Later commits change
-documents and run records only. Release 1.2 (commit b3161be, r34 and
+runs/excerpts/r37_release_revb.txt). Later commits change documents,
+run records, the testbench's lists run, its case mirror, the model's
+tests and CI (runs/runs.rst, section 2.45); the RTL, constraints and
+flow are those of 608925d, and the release's sign-off runs used the
+bench before that change. Release 1.2 (commit b3161be, r34 and
 r35) had the same layouts before the hold swaps, built across three
 commits; release 1.1 (commit c4056e9) held the base, revision B and the
 CR1 variants eco1 and revb_eco1, each with the PIC_SIZE race and the
@@ -115,9 +118,9 @@ Closed:
   same commands with every partition's list exchanged, and holds each of
   the 1,216 beats to the same cycle. The fault rec_loaded_count (list 1's
   count of loaded record sets raised by 2 in lmc_seq_rec, so that the
-  record reader favours list 0), which passed every earlier test, fails
-  it: 1,178 beats leave at other cycles (`make fault-negative`, run by
-  CI; runs/runs.rst, section 2.45);
+  record reader favours list 0) fails it: 1,178 beats leave at other
+  cycles (`make fault-negative`, run by CI; runs/runs.rst, section
+  2.45);
 - the RTL mends of the PIC_SIZE race (a PIC_SIZE write waits for
   STATUS.idle), the residual discard stop (iq_mode written on a discard
   push) and the register access cut by both resets (the access fields
