@@ -77,9 +77,10 @@ run records, the testbench's lists run, its case mirror, the model's
 tests and CI (runs/runs.rst, section 2.45); the RTL, constraints and
 flow are those of 608925d, and the release's sign-off runs used the
 bench before that change. With the present bench, one `make signoff`
-at 8f5e0ef gave the base SIGNOFF PASS, 29 passed, lock and record
-compared, with r36's figures (run r38; gatesim with the new lists run on
-both netlists). Release 1.2 (commit b3161be, r34 and
+at 8f5e0ef gave SIGNOFF PASS for the base (run r38, 29 passed, lock
+and record compared) and for revision B (run r39, 30 passed, record
+compared), each with the figures of r36 and r37 and gatesim passing the
+new lists run on both netlists (runs/runs.rst, section 2.45). Release 1.2 (commit b3161be, r34 and
 r35) had the same layouts before the hold swaps, built across three
 commits; release 1.1 (commit c4056e9) held the base, revision B and the
 CR1 variants eco1 and revb_eco1, each with the PIC_SIZE race and the
